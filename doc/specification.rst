@@ -1,0 +1,821 @@
+=====================================
+surabaya-cmp Specification
+=====================================
+
+1 Design
+========
+
+surabaya-cmp is a column-aware record compression engine in ASAP7 with a core
+clock of 1.1 GHz (909 ps). Records arrive on a 128-bit AXI4-Stream at the south
+edge. A parser at the south end of a central spine cuts each record into up to
+16 fields, and a steering stage sends each field to the lane that owns its
+column. Each of the four lanes hashes the field value with a seeded CRC-8,
+looks it up in the column's 256-entry dictionary and codes the result with an
+adaptive binary arithmetic coder. A hit is coded as a hit flag and an 8-bit
+dictionary index, a miss as the flag and the 64 value bits. Each lane packs
+its code into 64-bit words and closes every chunk with a count word. A merger
+at the north end of the spine frames the four lanes' chunks onto a 128-bit
+AXI4-Stream at the north edge.
+
+Configuration arrives in-band on the same south port and acts in stream order
+with the records around it. The engine runs on the reference clock at bring-up
+and switches glitch-free to the PLL after lock.
+
+The design has two sign-off levels. The lane is hardened once and placed four
+times around the spine.
+
+.. table:: Levels
+
+   =====  ================  ================================================  =============
+   Level  Module            Contents                                          Planned cells
+   =====  ================  ================================================  =============
+   lane   ``cmp_lane``      token FIFO, hash, 4 dictionary SRAMs, binarizer,  23,000
+                            coder, 2 context SRAMs, packer, output FIFO
+   top    ``surabaya_cmp``  parser, steering, spine transport, merger,        16,000 own
+                            clock and reset control, PLL, four lanes
+   =====  ================  ================================================  =============
+
+A lane codes one context bin, or ``BYPASS_BINS`` bypass bins, per cycle. A hit
+costs 9 coder cycles and a miss costs 1 + 64 / ``BYPASS_BINS`` cycles, which is
+also 9 at the default width of 8. Four lanes therefore sustain 4 / 9 = 0.444
+fields per cycle, or 31 Gb/s of 64-bit fields at 1.1 GHz.
+
+.. table:: Lane parameter
+
+   ===============  =======  ======  ==============================================
+   Parameter        Default  Legal   Effect
+   ===============  =======  ======  ==============================================
+   ``BYPASS_BINS``  8        4 8 16  bypass bins per coder cycle, miss cost only
+   ===============  =======  ======  ==============================================
+
+The code does not depend on ``BYPASS_BINS``, because a group of k bypass bins
+gives the same low and range as k single bypass bins. Only the cycle count of
+a miss changes, so the test cases hold for every legal width.
+
+2 Record Format
+===============
+
+A record starts on a beat boundary and has ``LEN`` bytes (1 to 128), so it
+takes ceil(``LEN`` / 16) beats. Byte k of a record is
+``s_axis_tdata[8*(k%16)+7 : 8*(k%16)]`` of beat k / 16 of the record. Bytes of
+the last beat beyond ``LEN`` are ignored.
+
+A data packet has ``s_axis_tuser[0]`` = 0 on every beat and holds one or more
+whole records. ``s_axis_tlast`` on its last beat closes the packet. When
+``tlast`` comes before a record is complete, the record ends there. Its fields
+that lie wholly inside the received beats are cut, the rest are skipped, and
+the packet closes as normal.
+
+Field i (0 to 15) has an enable, a byte offset ``OFF_i`` and a width
+``WIDTH_i`` of 1 to 8 bytes. Its value is little endian. Record byte ``OFF_i``
+is value bits 7:0, and the value is zero-extended to 64 bits. Enabled fields
+lie in increasing offset order with increasing index, without overlap and
+inside the record. This is the host's duty, and any other descriptor gives an
+undefined result that is not tested.
+
+Field i belongs to column i. The column map gives column c a lane
+``MAP_LANE[c]`` and a slot ``MAP_SLOT[c]``. The host keeps exactly four columns
+per lane, one in each slot, whenever a data beat is sent.
+
+Configuration beats lie between data packets. A configuration beat inside an
+open data packet is outside the format.
+
+3 Configuration Packets
+=======================
+
+Every configuration beat carries ``s_axis_tuser[0]`` = 1 and holds one
+command. ``s_axis_tlast`` has no meaning on a configuration beat and never
+closes a chunk. The opcode is ``tdata[7:0]``. Bits not listed are ignored.
+
+.. table:: Configuration commands
+
+   ======  ==============  ===================  ============================================
+   Opcode  Command         Field                Bits of ``tdata``
+   ======  ==============  ===================  ============================================
+   0x01    ``SET_LENGTH``  LEN - 1              14:8
+   0x02    ``SET_FIELD``   field index          11:8
+   \                       enable               16
+   \                       offset               30:24
+   \                       width - 1            34:32
+   0x03    ``SET_MAP``     column               11:8
+   \                       lane                 17:16
+   \                       slot                 25:24
+   0x04    ``SET_SEED``    lane                 17:16
+   \                       slot                 25:24
+   \                       seed                 71:64
+   0x05    ``DICT_WRITE``  lane                 17:16
+   \                       slot                 25:24
+   \                       address              39:32
+   \                       entry                127:64
+   0x06    ``CTX_WRITE``   lane                 17:16
+   \                       context SRAM         32
+   \                       word                 46:40
+   \                       word data            127:64
+   other   none            none                 sets ``stat_cfg_error``
+   ======  ==============  ===================  ============================================
+
+A beat with an unknown opcode is consumed with no other effect. It sets
+``stat_cfg_error``, which stays set until an engine reset.
+
+The engine reset gives the following configuration. Dictionaries and context
+states are not cleared by any reset, so the host loads every entry and context
+word that its traffic can read after each reset.
+
+.. table:: Configuration after an engine reset
+
+   ==================  ==============================
+   Item                Value
+   ==================  ==============================
+   LEN                 128
+   field enables       all 0
+   offsets, widths     0, 1 byte
+   column map          column c to lane c / 4, slot c % 4
+   seeds               0 in every slot of every lane
+   ``prev_hit``        0 in every slot of every lane
+   ``stat_cfg_error``  0
+   dictionaries        not changed
+   context states      not changed
+   ==================  ==============================
+
+``SET_LENGTH``, ``SET_FIELD`` and ``SET_MAP`` act in the parser on every later
+beat. ``SET_SEED``, ``DICT_WRITE`` and ``CTX_WRITE`` become tokens to their
+lane on the field path, in stream order. The parser takes a configuration beat
+only after every field of the records before it has been cut and launched, so
+no configuration beat can change a field already in flight.
+
+4 Lane Tokens
+=============
+
+Steering sends the lane one token per cycle at most. Every token carries the
+same fields, and unused fields are 0.
+
+.. table:: Token kinds
+
+   ========  ==================  ====================  ===================  =====================  ================
+   Kind      Meaning             ``tok_slot``          ``tok_width``        ``tok_addr``           ``tok_data``
+   ========  ==================  ====================  ===================  =====================  ================
+   0         field               column slot           width - 1            0                      value
+   1         dictionary write    slot                  0                    entry address          entry
+   2         context write       0                     0                    SRAM (7), word (6:0)   64-bit word
+   3         seed write          slot                  0                    0                      seed in 7:0
+   4         flush               0                     0                    0                      0
+   ========  ==================  ====================  ===================  =====================  ================
+
+Kinds 5 to 7 are never sent. At the last beat of a data packet a flush token
+goes to all four lanes, after that packet's fields.
+
+Seed and dictionary writes act in the lane front end in token order. A lookup
+behind the write sees the new entry and a lookup ahead of it sees the old one.
+A context write passes the binarizer, takes one coder bin slot and writes its
+whole word in C3, in order with the bins around it.
+
+5 Hash
+======
+
+The dictionary address of a field is a CRC-8 of its value. The register starts
+at the slot's seed and takes value bytes 0 to width - 1 in that order (byte 0
+is value bits 7:0), each byte MSB first. There is no reflection and no final
+XOR.
+
+.. table:: CRC-8 parameters
+
+   ==============  ===========================
+   Parameter       Value
+   ==============  ===========================
+   polynomial      x^8 + x^2 + x + 1 (0x07)
+   initial value   seed of the column slot
+   input order     byte 0 first, MSB first
+   reflection      none
+   final XOR       none
+   ==============  ===========================
+
+The following check values hold with seed 0 unless stated. The first is the
+CRC-8/SMBUS check value of the ASCII string ``123456789``.
+
+.. table:: Hash check values
+
+   ==========================  ======  =====  ======
+   Input bytes                 Width   Seed   Hash
+   ==========================  ======  =====  ======
+   ``123456789`` (ASCII)       9       0x00   0xF4
+   0x31                        1       0x00   0x97
+   value 0x0102030405060708    8       0x5A   0x0D
+   ==========================  ======  =====  ======
+
+The last row feeds bytes 0x08, 0x07 up to 0x01, because byte 0 of the value is
+its least significant byte.
+
+6 Binarization and Context Model
+================================
+
+Bin 0 of every field is the hit flag, a context bin at node 0. A hit adds 8
+context bins, the dictionary address MSB first. The node of address bin j
+starts at 1 and becomes 2 x node + bin after each bin, so address bins use
+nodes 1 to 255 and one field never uses a node twice. A miss adds 64 bypass
+bins, value bits 63 down to 0, in groups of ``BYPASS_BINS``.
+
+The context of a bin is ``{slot[1:0], prev_hit, node[7:0]}``. ``prev_hit`` is
+the hit flag of the previous field of the same slot. It is a register per
+slot, 0 after reset, updated by every field of the slot at its last bin, and
+kept across chunks. All bins of a field use the ``prev_hit`` from before that
+field.
+
+The 2,048 contexts of 8 bits fill the two context SRAMs. The addressing is
+fixed as follows.
+
+.. table:: Context addressing
+
+   ============  ======================================
+   Item          Value
+   ============  ======================================
+   SRAM          ``slot[1]``
+   word          ``{slot[0], prev_hit, node[7:3]}``
+   byte          ``node[2:0]``, bits 8 x byte + 7 to 8 x byte
+   ============  ======================================
+
+Each context byte holds one probability state. The layout is as follows.
+
+.. table:: Context byte
+
+   =====  ======  ===============================================
+   Bit    Name    Meaning
+   =====  ======  ===============================================
+   7      none    written 0 by the coder, ignored on read
+   6      MPS     most probable bin value
+   5:0    state   probability state 0 to 62
+   =====  ======  ===============================================
+
+A state of 63 is outside the format and is never loaded. Bins 0 to 3 of a
+field share one word, and address bins 4 to 8 use nodes 8 to 255 in other
+words. A field's last bins use nodes 64 and above.
+
+7 Coder
+=======
+
+The coder is an M-coder with a 9-bit range R, a low L that is conceptually an
+unbounded integer, and a bit count B. R = 510, L = 0 and B = 0 at the start of
+every chunk. The invariant L + R <= 2^(B+9) holds after every bin.
+
+7.1 Context bins
+----------------
+
+A context bin b with state s and MPS m is coded in this order.
+
+1. q = R[7:6] and r = ``LPS_TABLE[s][q]``, then R = R - r.
+2. If b = m, then s = min(s + 1, 62).
+3. Otherwise L = L + R and R = r. If s = 0 then m is inverted. Then
+   s = ``LPS_NEXT[s]``.
+4. While R < 256, R = 2R, L = 2L and B = B + 1.
+
+``LPS_TABLE`` is rangeTabLPS of ITU-T H.264, clause 9.3.3.2.1.1, Table 9-44.
+``LPS_NEXT`` is transIdxLPS of Table 9-45. Both are given below for states 0
+to 62, with q as the column of ``LPS_TABLE``.
+
+.. table:: LPS_TABLE (rangeTabLPS)
+
+   =====  ===  ===  ===  ===  =====  ===  ===  ===  ===  =====  ===  ===  ===  ===
+   s      q0   q1   q2   q3   s      q0   q1   q2   q3   s      q0   q1   q2   q3
+   =====  ===  ===  ===  ===  =====  ===  ===  ===  ===  =====  ===  ===  ===  ===
+   0      128  176  208  240  21     48   59   69   80   42     16   20   23   27
+   1      128  167  197  227  22     46   56   66   76   43     15   19   22   25
+   2      128  158  187  216  23     43   53   63   72   44     14   18   21   24
+   3      123  150  178  205  24     41   50   59   69   45     14   17   20   23
+   4      116  142  169  195  25     39   48   56   65   46     13   16   19   22
+   5      111  135  160  185  26     37   45   54   62   47     12   15   18   21
+   6      105  128  152  175  27     35   43   51   59   48     12   14   17   20
+   7      100  122  144  166  28     33   41   48   56   49     11   14   16   19
+   8      95   116  137  158  29     32   39   46   53   50     11   13   15   18
+   9      90   110  130  150  30     30   37   43   50   51     10   12   15   17
+   10     85   104  123  142  31     29   35   41   48   52     10   12   14   16
+   11     81   99   117  135  32     27   33   39   45   53     9    11   13   15
+   12     77   94   111  128  33     26   31   37   43   54     9    11   12   14
+   13     73   89   105  122  34     24   30   35   41   55     8    10   12   14
+   14     69   85   100  116  35     23   28   33   39   56     8    9    11   13
+   15     66   80   95   110  36     22   27   32   37   57     7    9    11   12
+   16     62   76   90   104  37     21   26   30   35   58     7    9    10   12
+   17     59   72   86   99   38     20   24   29   33   59     7    8    10   11
+   18     56   69   81   94   39     19   23   27   31   60     6    8    9    11
+   19     53   65   77   89   40     18   22   26   30   61     6    7    9    10
+   20     51   62   73   85   41     17   21   25   28   62     6    7    8    9
+   =====  ===  ===  ===  ===  =====  ===  ===  ===  ===  =====  ===  ===  ===  ===
+
+.. table:: LPS_NEXT (transIdxLPS), next state after an LPS
+
+   ======  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+   s       +0   +1   +2   +3   +4   +5   +6   +7   +8   +9   +10  +11  +12  +13  +14  +15
+   ======  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+   0       0    0    1    2    2    4    4    5    6    7    8    9    9    11   11   12
+   16      13   13   15   15   16   16   18   18   19   19   21   21   22   22   23   24
+   32      24   25   26   26   27   27   28   29   29   30   30   30   31   32   32   33
+   48      33   33   34   34   35   35   35   36   36   36   37   37   37   38   38
+   ======  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+The MPS transition is min(s + 1, 62).
+
+7.2 Bypass groups
+-----------------
+
+A group of k = ``BYPASS_BINS`` bypass bins with value v (k bits, first bin the
+MSB) is coded as L = L x 2^k + v x R and B = B + k. R does not change. In the
+pipeline the product v x R is formed in C2 from the registered range and added
+to low in C3, one stage after the range (section 12.2).
+
+7.3 Termination
+---------------
+
+A flush token terminates the chunk. The coder takes
+V = ceil(L / 256) x 256, which lies in [L, L + R) because R >= 256. The code of
+the chunk is the B + 1 bits of V >> 8, MSB first. Range and low then restart at
+510 and 0, and the next chunk's first bin may be coded in the cycle after the
+chunk's last bin, so a flush costs no coder cycle. The code is the exact binary
+expansion of V, so every carry of low into bits already formed is resolved
+before a word leaves the packer.
+
+As a worked example, one context bin 1 with state 0 and MPS 0 from the start of
+a chunk gives q = 3, r = 240 and R = 270. The bin is an LPS, so L = 270,
+R = 240, the MPS becomes 1 and the state stays 0. One renormalization gives
+R = 480, L = 540 and B = 1. Termination gives V = 768 and the 2-bit code 11, so
+the chunk's code word is 0xC000000000000000. An empty chunk has B = 0 and
+L = 0, so its code is the single bit 0.
+
+8 Packer and Chunk Format
+=========================
+
+Code bits are packed MSB first into 64-bit words. The first code bit is bit 63
+of the first word, and the last code word is padded with 0. The packer then
+appends one count word that holds the number of field tokens in the chunk,
+zero-extended, with ``out_last`` = 1. Context writes, seed writes and
+dictionary writes are not counted.
+
+.. table:: Chunk layout
+
+   ===========  =================================  ==========
+   Word         Contents                           ``out_last``
+   ===========  =================================  ==========
+   0 to n - 1   code, n = ceil((B + 1) / 64)       0
+   n            number of field tokens             1
+   ===========  =================================  ==========
+
+An empty chunk is therefore one zero word and a count word of 0. Context
+states persist across chunks, so a chunk decodes only after the earlier chunks
+of its lane. Range and low restart for every chunk. The output FIFO holds 8
+words.
+
+9 North Framing
+===============
+
+The merger has a receive buffer of 8 words per lane and grants credits for
+it. A north beat carries one or two words of one lane, as the table shows.
+
+.. table:: North beat fields
+
+   ====================  ================================================
+   Signal                Value
+   ====================  ================================================
+   ``m_axis_tkeep``      0x00FF one word in 63:0, or 0xFFFF two words
+   ``m_axis_tdata``      first word in 63:0, second in 127:64, else 0
+   ``m_axis_tid``        lane
+   ``m_axis_tuser[0]``   1 on the first beat of a chunk
+   ``m_axis_tlast``      1 on the beat that holds the count word
+   ====================  ================================================
+
+A beat never holds words of two chunks. The merger serves the lanes
+round-robin at beat granularity, forwards words as soon as they arrive, and
+puts two words in a beat when two words of the chunk are waiting. Each data
+packet yields exactly one chunk per lane, empty chunks included, and the
+chunks of one lane leave in packet order. Beats of different lanes
+interleave. The AXI4-Stream rules hold at both ports, so a beat is held
+unchanged from ``tvalid`` until ``tready``.
+
+10 Credits
+==========
+
+Both lane channels use credits, so no ready signal crosses the spine in one
+cycle.
+
+.. table:: Credit channels
+
+   ============  ==================  ======  ======================  ==========================
+   Channel       Credit signal       Depth   Counter start           Grant after reset
+   ============  ==================  ======  ======================  ==========================
+   tokens        ``tok_credit``      8       0 in steering           lane pulses 8 times
+   words         ``out_credit``      8       0 in the lane           merger pulses 8 times
+   ============  ==================  ======  ======================  ==========================
+
+A credit is a one-cycle pulse for one freed slot. A lane drives ``out_valid``
+only with a credit in hand, and steering sends a token only with a credit in
+hand. Both ends of each channel leave reset on the same edge (section 12.4),
+so no credit or word from before a reset is counted after it.
+
+11 Clocks and Modes
+===================
+
+The clocks and their sources are the same at both levels. At the lane each
+mode creates its clock on the ``clk`` port.
+
+.. table:: Clocks
+
+   ============  ===========================  ========  ================
+   Clock         Source at the top            Period    Modes
+   ============  ===========================  ========  ================
+   ``core_clk``  pin ``u_pll/clk_out``        0.909 ns  func
+   ``ref_clk``   port ``ref_clk``             10 ns     func, bringup
+   ``scan_clk``  port ``scan_clk``            10 ns     shift
+   ============  ===========================  ========  ================
+
+The modes differ in the clock of the core registers and in their case
+analysis.
+
+.. table:: Modes
+
+   =========  ====================================  ==================================
+   Mode       Core registers clocked by             Case analysis
+   =========  ====================================  ==================================
+   func       ``core_clk`` through the switch       ``test_mode`` 0, switch on the PLL
+   bringup    ``ref_clk`` through the switch        ``test_mode`` 0, switch on the reference
+   shift      ``scan_clk`` through the test mux     ``test_mode`` 1, ``scan_en`` 1
+   =========  ====================================  ==================================
+
+Uncertainty is 27 ps for setup and 8 ps for hold on every clock. Setup is
+signed off at SS (0.63 V, 100 C) and hold at SS and FF.
+
+11.1 PLL and clock switch
+-------------------------
+
+The PLL ``u_pll`` (module ``cmp_pll``) takes ``ref_clk`` and ``strap[15:0]``
+and drives ``clk_out`` and ``lock``. It is a black box in synthesis and a
+behavioural model in simulation, where ``clk_out`` runs at 909 ps (454 and
+455 ps halves) after lock.
+
+In the reference domain (``ref_clk``, or ``scan_clk`` when ``test_mode`` is 1)
+``lock`` passes a two-flop ``cmp_sync`` to ``stat_pll_locked``. A filter
+counter requests the PLL once lock has been seen high for 256 consecutive
+reference cycles. The request is sticky until ``por_n``.
+
+The switch has an enable chain of two flops in each clock domain,
+cross-coupled, and a ``cmp_clock_gate`` on each clock. The PLL branch is ANDed
+after its gate with its enable flop, which ``por_n`` clears asynchronously. The
+two branches are ORed, and ``cmp_clock_mux`` then selects ``scan_clk`` when
+``test_mode`` is 1. The PLL-domain enable flops are clocked by ``clk_out``, or
+by ``scan_clk`` in test mode. The switch stays on the PLL until ``por_n``. A
+later loss of lock shows only on ``stat_pll_locked``. ``stat_on_pll`` is 1
+while the PLL branch is selected.
+
+The AND after the PLL gate is needed because the gate's latch holds while its
+clock is high. Without it a ``clk_out`` stopped high would hold the core clock
+high through ``por_n``.
+
+12 Resets
+=========
+
+12.1 What each reset does
+-------------------------
+
+Each reset acts alone as the table gives. Neither reset clears a dictionary
+or a context SRAM.
+
+.. table:: Resets
+
+   ==========  ===========================  ===============================================  =========================
+   Reset       Assertion                    Clears                                           Does not touch
+   ==========  ===========================  ===============================================  =========================
+   ``por_n``   asynchronous, active low     reference-domain controller, PLL request,        SRAM contents
+                                            clock switch (back to ``ref_clk``), core reset
+                                            synchronizer, whole engine
+   ``rst_n``   synchronized to the core     engine only (parser, steering, spine, merger,    clock switch, PLL request,
+               clock, active low            lanes, ``stat_cfg_error``)                       ``stat_pll_locked``, SRAMs
+   ==========  ===========================  ===============================================  =========================
+
+``rst_n`` is taken by a ``cmp_sync`` on the core clock, whose flops ``por_n``
+clears asynchronously. The core clock keeps running on whichever source it
+has during ``rst_n``. In test mode both synchronizers are bypassed and the
+reset follows the pins.
+
+12.2 Minimum length
+-------------------
+
+``rst_n`` and ``por_n`` must be low for at least 30 ns, which is 3 cycles of
+``ref_clk``. The slowest clock that a reset must clear is ``ref_clk``, because
+the core runs on it at bring-up and the reference-domain controller always
+does. The length follows from the ``rst_n`` synchronizer.
+
+.. table:: Minimum reset length
+
+   ====================================================  ==========
+   Term                                                  Cycles
+   ====================================================  ==========
+   synchronizer, two flops                               2
+   setup margin, pin may change just after an edge       1
+   total, cycles of the slowest clock (10 ns)            3 (30 ns)
+   ====================================================  ==========
+
+The same length is required of ``por_n``, although its assertion is
+asynchronous, so that the reference-domain synchronizer flops see a settled
+low for at least one full cycle of ``ref_clk``. At 1.1 GHz 30 ns is 33 core
+cycles, well over the synchronizer. The pipeline below the synchronizer needs
+no longer pulse, because the stretch counter holds the reset itself.
+
+12.3 Reset pipeline
+-------------------
+
+The synchronized request drives a stretch counter, which holds the engine
+reset for at least 4 core cycles after the request ends. Pipeline stage 1 in
+the top then drives every lane's ``rst_n``. Stage 2 is a register in each lane
+and the spine's own stage-2 register for the channel ends.
+
+.. table:: Reset pipeline, in core cycles after the synchronized request rises (reset asserted)
+
+   =====  ===============================================================
+   Edge   Event
+   =====  ===============================================================
+   0      request seen, ``s_axis_tready`` and ``m_axis_tvalid`` flops go low
+   1      stretch counter loaded, stage 1 asserted
+   2      stage 2 asserted in every lane and in the spine's channel ends
+   =====  ===============================================================
+
+Release follows the same path. Stage 1 releases at least 4 cycles after the
+request ends, stage 2 one edge later, and the port flops may rise on the edge
+after stage 2 has released.
+
+12.4 Channel ends and port gating
+---------------------------------
+
+Every spine register that ends a lane channel takes its reset from the spine's
+stage-2 register. These are the steering credit counters, the transport
+registers, the merger buffers and credit grants, and the port registers. Both
+ends of each channel therefore enter and leave reset on the same edge.
+
+``s_axis_tready`` and ``m_axis_tvalid`` come from flops that go low on the
+first core edge after the synchronized reset request and stay low until stage
+2 has released. They are also ANDed with the ``por_n`` synchronizer output,
+which falls asynchronously with ``por_n``. No port accepts or offers a
+transfer while the logic behind it is in reset.
+
+A reset cuts every open chunk without ``m_axis_tlast``. The first north beat of
+each lane after a reset carries ``m_axis_tuser[0]``, so the sink drops the cut
+chunk.
+
+After any engine reset the parser accepts and discards data beats until the
+first configuration beat is accepted. ``s_axis_tready`` stays high while it
+discards. No token, field or chunk comes of a discarded beat.
+
+13 Latency
+==========
+
+Edge 0 is the edge that takes the completing beat into the ingress port
+register. The following table gives the path of a field token on an idle
+engine.
+
+.. table:: Ingress latency
+
+   =====  ===================================================  =====================
+   Edge   Register                                             Place
+   =====  ===================================================  =====================
+   0      ingress port register                                south end of spine
+   1      per-lane launch register (cut, map, credit taken)    south end of spine
+   2      south lane input register, or north transport        lane edge, or south
+          register                                             of the PLL halo
+   3      north lane input register                            lane edge
+   =====  ===================================================  =====================
+
+A beat completes at most four fields of one lane. They leave the launch
+register on consecutive edges, so the fourth reaches a north lane at edge 6.
+The limit is 7. The lane front end then spends about 4 cycles before the
+coder.
+
+The egress path starts at the lane output register. The north pair skips the
+transport register.
+
+.. table:: Egress latency
+
+   ====================================  ==========  ==========
+   Register                              South pair  North pair
+   ====================================  ==========  ==========
+   lane output register                  0           0
+   north transport register              1           none
+   merger receive buffer                 2           1
+   egress port register                  3           2
+   ====================================  ==========  ==========
+
+The limit is 6. Both latencies hold without contention only. A field that
+waits behind earlier fields of its lane, or for a credit, is in contention.
+
+14 Floorplan
+============
+
+The top is a rectangle of 204 x 368 um, taller than wide. The spine is 60 um
+wide in the middle. ``u_lane0`` (south-west) and ``u_lane1`` (north-west) are
+placed in R0, and ``u_lane2`` (south-east) and ``u_lane3`` (north-east) in MY,
+so that every lane's port edge faces the spine. The PLL sits at the middle of
+the spine between the pairs, with its pins on its south side.
+
+The lane size is derived from the cell estimate as follows. The average cell
+area of 0.15 um2 is taken for an ASAP7 mix with about one flop in five (a
+DFF is 0.29 um2 and a NAND2 0.087 um2).
+
+.. table:: Lane size
+
+   ==================================================  ==============
+   Item                                                Value
+   ==================================================  ==============
+   standard cells, 23,000 x 0.15 um2                   3,450 um2
+   dictionary SRAMs, 4 x 16.72 x 42.00 um              2,809 um2
+   context SRAMs, 2 x 8.36 x 33.60 um                  562 um2
+   cell and macro area                                 6,821 um2
+   core area at 53% utilization                        12,870 um2
+   height, 4 x 42.00 um SRAM column plus 10 um         178 um
+   width, 12,870 / 178                                 72 um
+   ==================================================  ==============
+
+The top outline follows from the lanes.
+
+.. table:: Top size
+
+   ==================================================  ==============
+   Item                                                Value
+   ==================================================  ==============
+   width, 2 x 72 um lanes + 60 um spine                204 um
+   height, 2 x 178 um lanes + 12 um channel            368 um
+   PLL footprint                                       30 x 25 um
+   PLL halo, 5 um each side                            40 x 35 um
+   side channels beside the halo, (60 - 40) / 2        10 um
+   ==================================================  ==============
+
+The outlines are fixed at RTL freeze from the first synthesis, and the lanes
+start at 53% utilization. The channel between the south and north lane of a
+side is 12 um. The PLL has a hard placement blockage 5 um around it and routing
+obstructions on M1 to M6 over its footprint, and M7 may cross it.
+
+The ingress port registers, parser and steering sit at the south end of the
+spine next to the ``s_axis_`` pins. The merger and egress port registers sit
+at the north end next to the ``m_axis_`` pins. The clock controller, the core
+reset synchronizer and the north-bound token transport registers sit just
+south of the PLL halo. The north-bound word transport registers sit just north
+of it.
+
+Inside a lane in R0 (spine to the east) the four dictionary SRAMs form a
+column flush with the west edge, in MY so that their pins face east, each with
+its comparator beside its pins. The two context SRAMs stand side by side near
+the middle, pins facing the coder. The token input registers and FIFO lie along
+the south half of the east edge, and the packer, output FIFO and output
+registers along its north half. Lanes route on M1 to M6 and the top adds M7.
+
+15 Power
+========
+
+The lane grid uses M1 and M2 rails with M5 and M6 straps, and the lane's
+``VDD`` and ``VSS`` pins are its M6 straps. M5 straps cross every SRAM and drop
+onto its M4 supply pins. The top has M8 and M9 straps over the whole die,
+joined to the lanes' M6 pins and the spine's grid through M7.
+
+``VDD_PLL`` (0.7 V) is a net of its own with one dedicated bump above the PLL
+and its own M9 strap. The core straps leave the PLL footprint to ``VDD_PLL``
+and ``VSS``.
+
+The bumps of each core rail lie on a 50 um grid with 16 um pads. The sign-off
+sources are on the M9 straps under each pad.
+
+.. table:: Bump map
+
+   ===========  ===================  ======================  ======
+   Net          x (um)               y (um)                  Bumps
+   ===========  ===================  ======================  ======
+   ``VDD``      27, 77, 127, 177     34 + 50 j, j = 0 to 6   28
+   ``VSS``      27, 77, 127, 177     59 + 50 j, j = 0 to 6   28
+   ``VDD_PLL``  102                  184                     1
+   ===========  ===================  ======================  ======
+
+The ``VDD_PLL`` bump is 25 um from the nearest ``VDD`` bumps, so the pads
+keep a 9 um gap.
+
+The static drop limit of 2% per rail is split into 0.3% inside a lane and
+1.7% at the top, because the drops of the two levels add. A lane draws at
+least 25 mW (20 mW of SRAMs and the logic) on 0.0128 mm2, about 1.95 W/mm2.
+With bumps 50 um apart per rail the top's drop at that density scales to about
+1.6%, and a lane's own drop is about 0.2%.
+
+.. table:: IR drop budget (estimate, SRAM power from typical-only views)
+
+   ======================  =========  ==============  ==============
+   Level                   Share      At 0.7 V        Expected
+   ======================  =========  ==============  ==============
+   lane                    0.3%       2.1 mV          about 0.2%
+   top                     1.7%       11.9 mV         about 1.6%
+   total                   2.0%       14.0 mV         about 1.8%
+   ======================  =========  ==============  ==============
+
+The SRAMs are taken at 3 mW per dictionary macro and 4 mW per context macro,
+and the PLL at 3 mW.
+
+16 Budgets
+==========
+
+The lane port budgets are the same in both orientations, because the pins,
+the clock pin position and the spine are symmetric.
+
+.. table:: Lane and clock budgets
+
+   ==============================================  ===========================================
+   Item                                            Budget
+   ==============================================  ===========================================
+   lane input delay, ``tok_*``, ``out_credit``,    500 ps max, 20 ps min, from the mean clock
+   ``rst_n``                                       at the lane's registers
+   lane output delay, ``out_*``, ``tok_credit``    500 ps max, 0 ps min
+   clock insertion, PLL pin to lane pin            300 ps
+   clock insertion inside a lane                   200 ps, skew 40 ps
+   clock insertion to any register, both levels    595 ps required, 500 ps planned
+   skew between any two registers, both levels     100 ps required, 80 ps planned
+   SLVT share of cells                             32% required, 25% planned
+   placed setup slack at SS, trial netlist         within 45 ps (5% of the period)
+   ==============================================  ===========================================
+
+The AXI4-Stream ports take an input delay of 365 ps and an output delay of
+455 ps, both against the clock at the port registers. Flops and clock buffers
+are RVT. LVT is used freely and SLVT only where repair needs it.
+
+The coder's C1 stage holds the context SRAM read of 218 ps typical, taken as
+240 ps with the 10% derate of the typical-only view. This figure is an
+estimate.
+
+17 Coder Pipeline and Hazards
+=============================
+
+17.1 Pipeline
+-------------
+
+The coder handles one bin slot per cycle in four stages.
+
+.. table:: Coder stages
+
+   =====  =========================================================================
+   Stage  Work
+   =====  =========================================================================
+   C0     context address
+   C1     context SRAM read, word forwarding, byte select, four LPS candidates
+   C2     candidate select by R[7:6], subtract, renormalize, next state, v x R
+   C3     write back (byte mask, or whole word for a context write), low update
+   =====  =========================================================================
+
+Each bin carries its full merged word to its write. In C1 the base word is the
+word written on the same edge as the read when the SRAM and word address
+match, as that full word with its new byte in place. Otherwise it is the SRAM
+output. The masked bytes of the pending writes in C3 and then C2 are overlaid
+where their addresses match. The design never relies on the SRAM's
+read-during-write result.
+
+17.2 Settled cases
+------------------
+
+The following cases were settled in the pipeline and the reset path. Each is
+covered by a test listed in the design review table.
+
+.. table:: Settled cases
+
+   ==  ====================================================  =================================================
+   No  Case                                                  Resolution
+   ==  ====================================================  =================================================
+   1   every hit reads a context word on the edge that       the write taken on the read edge supplies the
+       writes it, and forwarding restored one byte only      whole base word, pending C2 and C3 bytes overlay
+   2   the first bypass product of a miss needs the range    v x R uses the registered range in C2 and low
+       after the flag bin                                    takes the sum in C3, one stage after range
+   3   an engine reset changed ``tready`` and ``tvalid``     ``rst_n`` assertion passes ``cmp_sync`` on the
+       asynchronously                                        core clock, and the port flops fall on a clock edge
+   4   after a short reset pulse the ports reopened before   stretch counter of 4 cycles, and the port flops
+       their flops were reset                                stay low until stage 2 has released
+   5   the rest of an interrupted input packet was coded     the parser discards data beats after any engine
+       as a new packet after an engine reset                 reset until the first configuration beat
+   ==  ====================================================  =================================================
+
+In case 1 a real bin's new byte in C2 is never the byte that the bin in C1
+selects, because the nodes of one field are distinct and a field's last bins
+use nodes of 64 and above. Only a context write's word can be, and that word
+comes from the token rather than from the loop. The C2 overlay of a computed
+byte therefore feeds only the carried word, which may be merged one stage
+later. The RTL asserts this, and the assertion is ignored by synthesis.
+
+18 Reference Model
+==================
+
+The reference model in ``model/`` is bit exact for the whole engine. It
+produces each lane's word stream from a south beat stream, and its decoder
+recovers every field of every record from the lane streams and the
+configuration beats alone. ``model/gen_cases.py`` writes ``tests/cases/`` with
+fixed seeds and decodes every case back to its input.
+
+.. table:: Test case files
+
+   ====================  ==================================================================
+   File                  Line format
+   ====================  ==================================================================
+   ``south.hex``         {tuser[0], tlast, tdata[127:0]}, 33 hex digits, one beat a line
+   ``lane<L>.hex``       {last, data[63:0]}, 17 hex digits, one word a line
+   ``counts.hex``        beats, words of lanes 0 to 3, field tokens, 32-bit hex each
+   ``*_b.hex``           second segment, sent after a reset, modelled from the reset state
+   ``tokens.hex``        {kind[2:0], slot[1:0], width[2:0], addr[7:0], data[63:0]}, 20 digits
+   ``words.hex``         {last, data[63:0]}, 17 hex digits
+   ====================  ==================================================================
+
+Every file starts with a comment line that names the generator. No file holds
+an unknown value. A case loads every dictionary entry and context word that its
+traffic can read, and the model stops with an error on any read of an
+unloaded entry.
