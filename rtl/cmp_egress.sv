@@ -1,0 +1,117 @@
+// ============================================================================
+// cmp_egress.sv      North port register with skid
+// ============================================================================
+
+module cmp_egress (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         request_n,
+  input  logic         ports_allowed,
+  input  logic         beat_valid,
+  input  logic [127:0] beat_data,
+  input  logic [15:0]  beat_keep,
+  input  logic         beat_last,
+  input  logic [1:0]   beat_id,
+  input  logic         beat_user,
+  output logic         beat_ready,
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready,
+  output logic [127:0] m_axis_tdata,
+  output logic [15:0]  m_axis_tkeep,
+  output logic         m_axis_tlast,
+  output logic [1:0]   m_axis_tid,
+  output logic         m_axis_tuser
+);
+
+  // --------------------------------------------------------------------------
+  // Port enable
+  // --------------------------------------------------------------------------
+
+  logic open;
+  logic port_valid;
+  logic port_fire;
+  logic port_free;
+
+  always_ff @(posedge clk) begin
+    open <= ports_allowed;
+  end
+
+  assign m_axis_tvalid = port_valid && open && request_n;
+  assign port_fire     = m_axis_tvalid && m_axis_tready;
+  assign port_free     = !port_valid || port_fire;
+
+  // --------------------------------------------------------------------------
+  // Skid register
+  // --------------------------------------------------------------------------
+
+  // The merger sees only the registered skid state, so m_axis_tready never
+  // reaches the round-robin choice.
+  logic         skid_valid;
+  logic [127:0] skid_data;
+  logic [15:0]  skid_keep;
+  logic         skid_last;
+  logic [1:0]   skid_id;
+  logic         skid_user;
+  logic         skid_load;
+
+  assign beat_ready = !skid_valid;
+  assign skid_load  = beat_valid && !port_free;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      skid_valid <= 1'b0;
+    end else if (skid_load) begin
+      skid_valid <= 1'b1;
+    end else if (port_free) begin
+      skid_valid <= 1'b0;
+    end
+  end
+
+  // The skid data follows the merger while the skid is empty, which keeps
+  // m_axis_tready off the enables of its 150 flops
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_data <= beat_data;
+      skid_keep <= beat_keep;
+      skid_last <= beat_last;
+      skid_id   <= beat_id;
+      skid_user <= beat_user;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Port register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_valid <= 1'b0;
+    end else if (port_free) begin
+      port_valid <= skid_valid || beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_free && skid_valid) begin
+      m_axis_tdata <= skid_data;
+      m_axis_tkeep <= skid_keep;
+      m_axis_tlast <= skid_last;
+      m_axis_tid   <= skid_id;
+      m_axis_tuser <= skid_user;
+    end else if (port_free && beat_valid) begin
+      m_axis_tdata <= beat_data;
+      m_axis_tkeep <= beat_keep;
+      m_axis_tlast <= beat_last;
+      m_axis_tid   <= beat_id;
+      m_axis_tuser <= beat_user;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // The merger never offers a beat while both registers are full
+  assert property (@(posedge clk) disable iff (!reset_n) beat_valid |-> !skid_valid);
+
+endmodule
