@@ -65,7 +65,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=one_record",
+      "+test=config_order",
+      "+test=backpressure +seed=1",
+      "+test=bad_opcode",
+      "+test=latency",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=switch_resets",
+      "+test=pll_stop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,7 +41,8 @@
       "+test=misses",
       "+test=mixed",
       "+test=ctx_behind_hit",
-      "+test=flush"
+      "+test=flush",
+      "+test=credits"
     ]
   },
   "spec": "doc/specification.rst",
