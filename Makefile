@@ -1,0 +1,140 @@
+# ==============================================================================
+# Makefile                          Build of surabaya-cmp from RTL to layout
+# ==============================================================================
+
+include tools/tools.mk
+
+export PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
+export NUM_CORES
+BUILD                 = build
+
+RTL                   = $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+LANE                  = $(BUILD)/cmp_lane
+TOP                   = $(BUILD)/surabaya_cmp
+SRAM_LEFS             = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIBS             = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: synth-lane synth-top place-lane place-top clean
+
+# ------------------------------------------------------------------------------
+# Lane
+# ------------------------------------------------------------------------------
+synth-lane: $(LANE)/cmp_lane.v
+place-lane: $(LANE)/9_detail_place.odb $(BUILD)/flow/cmp_lane_placed.png
+
+$(LANE)/%: export DESIGN_NAME        = cmp_lane
+$(LANE)/%: export RESULTS_DIR        = $(LANE)
+$(LANE)/%: export REPORTS_DIR        = $(LANE)/reports
+$(LANE)/%: export SDC_FILE           = constraints/cmp_lane_func.sdc
+$(LANE)/%: export VERILOG_FILES      = $(RTL)
+$(LANE)/%: export BLACK_BOXES        =
+$(LANE)/%: export MACRO_LEFS         = $(SRAM_LEFS)
+$(LANE)/%: export MACRO_LIBS_SLOW    = $(SRAM_LIBS)
+$(LANE)/%: export MACRO_LIBS_FAST    = $(SRAM_LIBS)
+$(LANE)/%: export MACRO_LIBS_TYPICAL = $(SRAM_LIBS)
+$(LANE)/%: export FLOW_CORNERS       = slow fast
+$(LANE)/%: export ROUTING_LAYERS     = M2-M6
+$(LANE)/%: export PLACE_DENSITY      = 0.55
+$(LANE)/%: export SCAN_CHAINS        = 0 1 2 3
+$(LANE)/%: export SCAN_EXCLUDE       =
+$(LANE)/%: export SYNTH_HIERARCHICAL = 0
+
+$(LANE)/cmp_lane.v: $(RTL) tools/synth.tcl constraints/cmp_lane_func.sdc constraints/cmp_lane_ports.sdc
+	mkdir -p $(LANE)/reports $(LANE)/logs
+	$(call synthesize,$(LANE)/logs/0_synth.log)
+
+$(LANE)/1_floorplan.odb: $(LANE)/cmp_lane.v flow/setup.tcl flow/cmp_lane/floorplan.tcl
+	$(call layout_stage,flow/cmp_lane/floorplan.tcl,$(LANE)/logs/1_floorplan.log)
+$(LANE)/2_macros.odb: $(LANE)/1_floorplan.odb flow/cmp_lane/macros.tcl
+	$(call layout_stage,flow/cmp_lane/macros.tcl,$(LANE)/logs/2_macros.log)
+$(LANE)/3_pins.odb: $(LANE)/2_macros.odb flow/cmp_lane/pins.tcl
+	$(call layout_stage,flow/cmp_lane/pins.tcl,$(LANE)/logs/3_pins.log)
+$(LANE)/4_taps.odb: $(LANE)/3_pins.odb flow/taps.tcl
+	$(call layout_stage,flow/taps.tcl,$(LANE)/logs/4_taps.log)
+$(LANE)/5_pdn.odb: $(LANE)/4_taps.odb flow/cmp_lane/pdn.tcl
+	$(call layout_stage,flow/cmp_lane/pdn.tcl,$(LANE)/logs/5_pdn.log)
+$(LANE)/6_scan_swap.odb: $(LANE)/5_pdn.odb flow/scan_swap.tcl
+	$(call layout_stage,flow/scan_swap.tcl,$(LANE)/logs/6_scan_swap.log)
+$(LANE)/7_global_place.odb: $(LANE)/6_scan_swap.odb flow/global_place.tcl
+	$(call layout_stage,flow/global_place.tcl,$(LANE)/logs/7_global_place.log)
+$(LANE)/8_scan_stitch.odb: $(LANE)/7_global_place.odb flow/scan_stitch.tcl
+	$(call layout_stage,flow/scan_stitch.tcl,$(LANE)/logs/8_scan_stitch.log)
+$(LANE)/9_detail_place.odb: $(LANE)/8_scan_stitch.odb flow/detail_place.tcl
+	$(call layout_stage,flow/detail_place.tcl,$(LANE)/logs/9_detail_place.log)
+$(BUILD)/flow/cmp_lane_placed.png: $(LANE)/9_detail_place.odb flow/image.tcl
+	mkdir -p $(BUILD)/flow
+	DESIGN_NAME=cmp_lane RESULTS_DIR=$(LANE) MACRO_LEFS="$(SRAM_LEFS)" IMAGE_FILE=$@ \
+	  $(call layout_image,flow/image.tcl,$(LANE)/logs/placed_image.log)
+
+# Early views of the lane for the top, from its placed database
+$(LANE)/views/cmp_lane.lef $(LANE)/views/cmp_lane_slow.lib &: $(LANE)/9_detail_place.odb flow/views.tcl
+	FLOW_CORNERS=slow VIEW_STAGE=9_detail_place \
+	  $(call layout_stage,flow/views.tcl,$(LANE)/logs/views_slow.log)
+$(LANE)/views/cmp_lane_typical.lib: $(LANE)/9_detail_place.odb flow/views.tcl
+	FLOW_CORNERS=typical VIEW_STAGE=9_detail_place \
+	  $(call layout_stage,flow/views.tcl,$(LANE)/logs/views_typical.log)
+$(LANE)/views/cmp_lane_fast.lib: $(LANE)/9_detail_place.odb flow/views.tcl
+	FLOW_CORNERS=fast VIEW_STAGE=9_detail_place \
+	  $(call layout_stage,flow/views.tcl,$(LANE)/logs/views_fast.log)
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+LANE_VIEWS            = $(LANE)/views/cmp_lane.lef $(LANE)/views/cmp_lane_slow.lib \
+                        $(LANE)/views/cmp_lane_typical.lib $(LANE)/views/cmp_lane_fast.lib
+
+synth-top: $(TOP)/surabaya_cmp.v
+place-top: $(TOP)/9_detail_place.odb $(BUILD)/flow/surabaya_cmp_placed.png
+
+$(TOP)/%: export DESIGN_NAME        = surabaya_cmp
+$(TOP)/%: export RESULTS_DIR        = $(TOP)
+$(TOP)/%: export REPORTS_DIR        = $(TOP)/reports
+$(TOP)/%: export SDC_FILE           = constraints/surabaya_cmp_func.sdc
+$(TOP)/%: export VERILOG_FILES      = $(RTL)
+$(TOP)/%: export BLACK_BOXES        = cmp_lane cmp_pll
+$(TOP)/%: export MACRO_LEFS         = views/cmp_pll.lef $(LANE)/views/cmp_lane.lef
+$(TOP)/%: export MACRO_LIBS_SLOW    = views/cmp_pll_ss.lib $(LANE)/views/cmp_lane_slow.lib
+$(TOP)/%: export MACRO_LIBS_FAST    = views/cmp_pll_ff.lib $(LANE)/views/cmp_lane_fast.lib
+$(TOP)/%: export MACRO_LIBS_TYPICAL = views/cmp_pll_tt.lib $(LANE)/views/cmp_lane_typical.lib
+$(TOP)/%: export FLOW_CORNERS       = slow fast
+$(TOP)/%: export ROUTING_LAYERS     = M2-M7
+$(TOP)/%: export PLACE_DENSITY      = 0.50
+$(TOP)/%: export SCAN_CHAINS        = 16 17 18 19
+# The clock controller runs on ref_clk and clk_out in functional mode, so its
+# flops stay off the chains, which run on the core clock.
+$(TOP)/%: export SCAN_EXCLUDE       = u_clock_control.*
+$(TOP)/%: export SYNTH_HIERARCHICAL = 1
+
+$(TOP)/surabaya_cmp.v: $(RTL) $(LANE_VIEWS) tools/synth.tcl views/cmp_pll_ss.lib \
+                       constraints/surabaya_cmp_func.sdc constraints/surabaya_cmp_ports.sdc
+	mkdir -p $(TOP)/reports $(TOP)/logs
+	$(call synthesize,$(TOP)/logs/0_synth.log)
+
+$(TOP)/1_floorplan.odb: $(TOP)/surabaya_cmp.v flow/setup.tcl flow/surabaya_cmp/floorplan.tcl
+	$(call layout_stage,flow/surabaya_cmp/floorplan.tcl,$(TOP)/logs/1_floorplan.log)
+$(TOP)/2_macros.odb: $(TOP)/1_floorplan.odb flow/surabaya_cmp/macros.tcl
+	$(call layout_stage,flow/surabaya_cmp/macros.tcl,$(TOP)/logs/2_macros.log)
+$(TOP)/3_pins.odb: $(TOP)/2_macros.odb flow/surabaya_cmp/pins.tcl
+	$(call layout_stage,flow/surabaya_cmp/pins.tcl,$(TOP)/logs/3_pins.log)
+$(TOP)/4_taps.odb: $(TOP)/3_pins.odb flow/taps.tcl
+	$(call layout_stage,flow/taps.tcl,$(TOP)/logs/4_taps.log)
+$(TOP)/5_pdn.odb: $(TOP)/4_taps.odb flow/surabaya_cmp/pdn.tcl
+	$(call layout_stage,flow/surabaya_cmp/pdn.tcl,$(TOP)/logs/5_pdn.log)
+$(TOP)/6_scan_swap.odb: $(TOP)/5_pdn.odb flow/scan_swap.tcl
+	$(call layout_stage,flow/scan_swap.tcl,$(TOP)/logs/6_scan_swap.log)
+$(TOP)/7_global_place.odb: $(TOP)/6_scan_swap.odb flow/global_place.tcl
+	$(call layout_stage,flow/global_place.tcl,$(TOP)/logs/7_global_place.log)
+$(TOP)/8_scan_stitch.odb: $(TOP)/7_global_place.odb flow/scan_stitch.tcl
+	$(call layout_stage,flow/scan_stitch.tcl,$(TOP)/logs/8_scan_stitch.log)
+$(TOP)/9_detail_place.odb: $(TOP)/8_scan_stitch.odb flow/detail_place.tcl
+	$(call layout_stage,flow/detail_place.tcl,$(TOP)/logs/9_detail_place.log)
+$(BUILD)/flow/surabaya_cmp_placed.png: $(TOP)/9_detail_place.odb flow/image.tcl
+	mkdir -p $(BUILD)/flow
+	DESIGN_NAME=surabaya_cmp RESULTS_DIR=$(TOP) MACRO_LEFS="views/cmp_pll.lef $(LANE)/views/cmp_lane.lef" IMAGE_FILE=$@ \
+	  $(call layout_image,flow/image.tcl,$(TOP)/logs/placed_image.log)
+
+# ------------------------------------------------------------------------------
+# Clean
+# ------------------------------------------------------------------------------
+clean:
+	rm -rf $(LANE) $(TOP)

@@ -1,0 +1,20 @@
+# ==============================================================================
+# cmp_lane_func.sdc                 Lane constraints, functional mode
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Core clock
+# ------------------------------------------------------------------------------
+create_clock -name core_clk -period 909.0 [get_ports clk]
+set_clock_uncertainty -setup 27.0 [get_clocks core_clk]
+set_clock_uncertainty -hold   8.0 [get_clocks core_clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# The scan multiplexers stay on their data inputs: functional capture never shifts.
+set_case_analysis 0 [get_ports scan_en]
+
+set lane_clock core_clk
+source constraints/cmp_lane_ports.sdc

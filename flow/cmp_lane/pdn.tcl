@@ -1,0 +1,43 @@
+# ==============================================================================
+# pdn.tcl                           Lane power grid
+# ==============================================================================
+
+source flow/setup.tcl
+read_stage 4_taps
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+# M1 and M2 rails follow the rows. M5 and M6 straps 5.4 um apart carry the lane,
+# and the M6 straps are its VDD and VSS pins at the top level.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ------------------------------------------------------------------------------
+# Memories
+# ------------------------------------------------------------------------------
+# The core's M5 straps run over every memory; these vias drop them onto the
+# memories' M4 supply pins.
+define_pdn_grid -name memories -voltage_domains CORE -macro -default \
+    -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_stage 5_pdn
