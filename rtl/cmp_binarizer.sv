@@ -20,6 +20,7 @@ module cmp_binarizer
   localparam int GROUPS      = 64 / BYPASS_BINS;
   localparam int STEP_BITS   = $clog2((GROUPS > 8 ? GROUPS : 8) + 1);
   localparam int CREDIT_BITS = $clog2(SKID_DEPTH) + 1;
+  localparam int GROUP_SHIFT = $clog2(BYPASS_BINS);
 
   entry_t                 head;
   entry_t                 second;
@@ -36,6 +37,7 @@ module cmp_binarizer
   logic                   context_hit;
   logic [2:0]             index;
   logic [7:0]             node;
+  logic [5:0]             group_offset;
   logic [63:0]            group_bits;
   slot_t                  next_slot;
 
@@ -118,7 +120,8 @@ module cmp_binarizer
   assign index = 3'(step - 1'b1);
   assign node  = step == '0 ? 8'd0 : (8'd1 << index) | (head.addr >> (4'd8 - 4'(index)));
 
-  assign group_bits = head.data << (BYPASS_BINS * (step - 1'b1));
+  assign group_offset = 6'(step - 1'b1) << GROUP_SHIFT;
+  assign group_bits   = head.data << group_offset;
 
   always_comb begin
     next_slot          = '0;
@@ -166,7 +169,7 @@ module cmp_binarizer
   // --------------------------------------------------------------------------
 
   property credits_in_range;
-    @(posedge clk) disable iff (reset !== 1'b0) credits <= SKID_DEPTH;
+    @(posedge clk) disable iff (reset !== 1'b0) credits <= CREDIT_BITS'(SKID_DEPTH);
   endproperty
 
   assert property (credits_in_range);

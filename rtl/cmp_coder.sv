@@ -21,8 +21,9 @@ module cmp_coder
   output logic                code_first
 );
 
-  localparam int TERM_BITS = BYPASS_BINS + 9;
-  localparam int WIDE_BITS = SHIFT_MAX + 11;
+  localparam int TERM_BITS  = BYPASS_BINS + 9;
+  localparam int WIDE_BITS  = SHIFT_MAX + 11;
+  localparam int FIELD_BITS = OUT_BITS + 1;
 
   // --------------------------------------------------------------------------
   // Stage registers
@@ -71,6 +72,10 @@ module cmp_coder
 
   logic [63:0] read_data [2];
   logic        c3_write;
+  logic [1:0]  ram_write;
+  logic [6:0]  ram_word;
+  logic [63:0] ram_data;
+  logic [63:0] ram_mask;
 
   assign c3_write = c3_valid && (c3_kind == SLOT_CONTEXT || c3_kind == SLOT_WRITE);
 
@@ -80,10 +85,10 @@ module cmp_coder
       .read          (slot_valid && slot.kind == SLOT_CONTEXT && slot.ram == 1'(r)),
       .read_address  (slot.word),
       .read_data     (read_data[r]),
-      .write         (c3_write && c3_ram == 1'(r)),
-      .write_address (c3_word),
-      .write_data    (c3_data),
-      .write_bytes   (c3_bytes)
+      .write         (ram_write[r]),
+      .write_address (ram_word),
+      .write_data    (ram_data),
+      .write_mask    (ram_mask)
     );
   end
 
@@ -267,15 +272,35 @@ module cmp_coder
     c3_shift <= c2_kind == SLOT_CONTEXT ? shift : 3'd0;
   end
 
+  // The SRAM write pins have flops of their own, which keeps the pin load
+  // off the merge and byte select of C1. Each mask bit loads eight pins of
+  // both SRAMs.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ram_write <= 2'b00;
+    end else begin
+      ram_write[0] <= c2_valid && (c2_kind == SLOT_CONTEXT || c2_kind == SLOT_WRITE) && !c2_ram;
+      ram_write[1] <= c2_valid && (c2_kind == SLOT_CONTEXT || c2_kind == SLOT_WRITE) && c2_ram;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ram_word <= c2_word;
+    ram_data <= c2_kind == SLOT_CONTEXT ? carried : c2_data;
+    for (int b = 0; b < 8; b++) begin
+      ram_mask[8*b +: 8] <= {8{c2_kind == SLOT_WRITE || c2_position == 3'(b)}};
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Stage C3: low update, termination, write record
   // --------------------------------------------------------------------------
 
-  logic [10:0]          low_sum;
-  logic [WIDE_BITS-1:0] widened;
-  logic [WIDE_BITS-1:0] rounded;
-  logic [4:0]           count;
-  logic [OUT_BITS:0]    field;
+  logic [10:0]           low_sum;
+  logic [WIDE_BITS-1:0]  widened;
+  logic [WIDE_BITS-1:0]  rounded;
+  logic [4:0]            count;
+  logic [FIELD_BITS-1:0] field;
 
   assign low_sum = 11'(low) + 11'(c3_term[8:0]);
 
@@ -291,7 +316,7 @@ module cmp_coder
   // window follow the bits shifted out by the slot itself.
   assign rounded = c3_close ? widened + WIDE_BITS'(255) : widened;
   assign count   = 5'(c3_kind == SLOT_BYPASS ? 5'(BYPASS_BINS) : 5'(c3_shift)) + (c3_close ? 5'd2 : 5'd0);
-  assign field   = c3_close ? (OUT_BITS + 1)'(rounded >> 8) : (OUT_BITS + 1)'(rounded >> 10);
+  assign field   = c3_close ? FIELD_BITS'(rounded >> 8) : FIELD_BITS'(rounded >> 10);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -321,7 +346,7 @@ module cmp_coder
 
   assign code_valid = c3_valid;
   assign code_count = count;
-  assign code_carry = field[count];
+  assign code_carry = field[$clog2(FIELD_BITS)'(count)];
   assign code_bits  = OUT_BITS'(field) & ((OUT_BITS'(1) << count) - 1'b1);
   assign code_close = c3_close;
   assign code_first = c3_first;

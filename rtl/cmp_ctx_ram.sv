@@ -1,5 +1,5 @@
 // ============================================================================
-// cmp_ctx_ram.sv     Context state SRAM with byte write mask
+// cmp_ctx_ram.sv     Context state SRAM with bit write mask
 // ============================================================================
 
 module cmp_ctx_ram (
@@ -10,16 +10,8 @@ module cmp_ctx_ram (
   input  logic        write,
   input  logic [6:0]  write_address,
   input  logic [63:0] write_data,
-  input  logic [7:0]  write_bytes
+  input  logic [63:0] write_mask
 );
-
-  logic [63:0] write_mask;
-
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      write_mask[8*b +: 8] = {8{write_bytes[b]}};
-    end
-  end
 
   fakeregfile_128x64 u_ram (
     .rclk      (clk),

@@ -65,11 +65,13 @@ module cmp_lookup
 
   assign seed = seeds[hash_token.slot];
 
-  always_comb begin
-    for (int w = 0; w < 8; w++) begin
-      for (int i = 0; i < 8; i++) begin
-        width_hashes[w][i] = ^(hash_token.data & crc8_data_taps(w, i)) ^ ^(seed & crc8_seed_taps(w, i));
-      end
+  // Taps are fixed at elaboration, so each hash bit is a plain parity
+  for (genvar w = 0; w < 8; w++) begin : g_width
+    for (genvar i = 0; i < 8; i++) begin : g_bit
+      localparam logic [63:0] DATA_TAPS = crc8_data_taps(w, i);
+      localparam logic [7:0]  SEED_TAPS = crc8_seed_taps(w, i);
+
+      assign width_hashes[w][i] = ^(hash_token.data & DATA_TAPS) ^ ^(seed & SEED_TAPS);
     end
   end
 

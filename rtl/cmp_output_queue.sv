@@ -87,7 +87,7 @@ module cmp_output_queue
   // --------------------------------------------------------------------------
 
   property credits_in_range;
-    @(posedge clk) disable iff (reset !== 1'b0) credits <= OUTPUT_DEPTH;
+    @(posedge clk) disable iff (reset !== 1'b0) credits <= CREDIT_BITS'(OUTPUT_DEPTH);
   endproperty
 
   assert property (credits_in_range);

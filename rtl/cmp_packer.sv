@@ -40,8 +40,9 @@ module cmp_packer
   logic                           advance;
 
   cmp_fifo #(
-    .WIDTH (RECORD_BITS),
-    .DEPTH (SKID_DEPTH)
+    .WIDTH           (RECORD_BITS),
+    .DEPTH           (SKID_DEPTH),
+    .REGISTERED_HEAD (1'b1)
   ) u_skid (
     .clk       (clk),
     .reset     (reset),
@@ -60,40 +61,40 @@ module cmp_packer
   // Stage P1: first bit, carry into the partial word, append
   // --------------------------------------------------------------------------
 
-  logic                  enable;
-  logic [63:0]           acc;
-  logic [5:0]            fill;
-  logic                  started;
-  logic                  drop;
-  logic [4:0]            taken;
-  logic [OUT_BITS-1:0]   taken_bits;
-  logic [63:0]           fill_mask;
-  logic                  acc_ones;
-  logic [63:0]           carried_acc;
-  logic [EXT_BITS-1:0]   extended;
-  logic [6:0]            total;
-  logic                  complete;
-  logic [5:0]            remainder;
-  logic [63:0]           next_acc;
-  logic [5:0]            next_fill;
+  // The partial word is kept left aligned with zeros below its fill, so a
+  // complete word is the top of the extended window without a shift by the
+  // new fill.
+  logic                enable;
+  logic [63:0]         acc;
+  logic [5:0]          fill;
+  logic                started;
+  logic                drop;
+  logic [4:0]          taken;
+  logic [OUT_BITS-1:0] aligned;
+  logic [64:0]         unit;
+  logic [64:0]         carried;
+  logic [EXT_BITS-1:0] placed;
+  logic [EXT_BITS-1:0] extended;
+  logic [6:0]          total;
+  logic                complete;
+  logic [63:0]         next_acc;
 
   assign advance = skid_count != '0 && enable;
 
   // The first code bit of a chunk is always 0 and is not part of the code
-  assign drop       = !started && in_count != 5'd0;
-  assign taken      = in_count - 5'(drop);
-  assign taken_bits = in_bits & ((OUT_BITS'(1) << taken) - 1'b1);
+  assign drop    = !started && in_count != 5'd0;
+  assign taken   = in_count - 5'(drop);
+  assign aligned = (in_bits << (5'(OUT_BITS) - in_count)) << drop;
 
-  assign fill_mask   = (64'd1 << fill) - 1'b1;
-  assign acc_ones    = acc == fill_mask;
-  assign carried_acc = in_carry ? (acc_ones ? 64'd0 : acc + 1'b1) : acc;
+  // A carry out of the partial word goes on into the held bits
+  assign unit    = 65'd1 << (7'd64 - 7'(fill));
+  assign carried = {1'b0, acc} + (in_carry ? unit : 65'd0);
 
-  assign extended  = (EXT_BITS'(carried_acc) << taken) | EXT_BITS'(taken_bits);
-  assign total     = 7'(fill) + 7'(taken);
-  assign complete  = total[6];
-  assign remainder = total[5:0];
-  assign next_acc  = complete ? extended[63:0] & ((64'd1 << remainder) - 1'b1) : extended[63:0];
-  assign next_fill = complete ? remainder : total[5:0];
+  assign placed   = {aligned, 64'd0} >> fill;
+  assign extended = {carried[63:0], OUT_BITS'(0)} | placed;
+  assign total    = 7'(fill) + 7'(taken);
+  assign complete = total[6];
+  assign next_acc = complete ? {extended[OUT_BITS-1:0], (64 - OUT_BITS)'(0)} : extended[EXT_BITS-1:OUT_BITS];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -106,7 +107,7 @@ module cmp_packer
       started <= 1'b0;
     end else if (advance) begin
       acc     <= next_acc;
-      fill    <= next_fill;
+      fill    <= total[5:0];
       started <= started || in_count != 5'd0;
     end
   end
@@ -134,11 +135,11 @@ module cmp_packer
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      p2_carry    <= in_carry && acc_ones;
+      p2_carry    <= in_carry && carried[64];
       p2_complete <= complete;
-      p2_word     <= 64'(extended >> remainder);
+      p2_word     <= extended[EXT_BITS-1:OUT_BITS];
       p2_acc      <= next_acc;
-      p2_fill     <= next_fill;
+      p2_fill     <= total[5:0];
       p2_close    <= in_close;
       p2_first    <= in_first;
     end
@@ -290,7 +291,7 @@ module cmp_packer
       first_word <= job ? job_word : next_hold;
       run_bit    <= job ? job_run_bit : 1'b1;
       hold_out   <= next_hold;
-      tail       <= p2_acc << (7'd64 - 7'(p2_fill));
+      tail       <= p2_acc;
       count_out  <= fields + COUNT_BITS'(p2_first);
     end
   end

@@ -87,7 +87,7 @@ module cmp_token_queue
   // --------------------------------------------------------------------------
 
   property owed_in_range;
-    @(posedge clk) disable iff (reset !== 1'b0) owed <= TOKEN_DEPTH;
+    @(posedge clk) disable iff (reset !== 1'b0) owed <= GRANT_BITS'(TOKEN_DEPTH);
   endproperty
 
   property credits_cover_tokens;
