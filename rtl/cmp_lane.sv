@@ -5,7 +5,7 @@
 module cmp_lane
   import cmp_lane_pkg::*;
 #(
-  parameter int BYPASS_BINS = 8
+  parameter int BYPASS_BINS = 16
 ) (
   input  logic        tok_valid,
   input  logic [2:0]  tok_kind,
