@@ -5,7 +5,7 @@
 module cmp_egress (
   input  logic         clk,
   input  logic         reset_n,
-  input  logic         request_n,
+  input  logic         por_n,
   input  logic         ports_allowed,
   input  logic         beat_valid,
   input  logic [127:0] beat_data,
@@ -27,16 +27,25 @@ module cmp_egress (
   // Port enable
   // --------------------------------------------------------------------------
 
-  logic open;
+  // A local por_n synchronizer gates m_axis_tvalid beside the port, so the
+  // central reset control reaches the port through flops only. The offer
+  // flop is port_valid and the registered port enable in one, which leaves
+  // a single gate between the flops and the pin.
+  logic por_synced_n;
   logic port_valid;
+  logic port_valid_next;
+  logic offer;
   logic port_fire;
   logic port_free;
 
-  always_ff @(posedge clk) begin
-    open <= ports_allowed;
-  end
+  cmp_sync u_por_sync (
+    .clk     (clk),
+    .clear_n (por_n),
+    .d       (1'b1),
+    .q       (por_synced_n)
+  );
 
-  assign m_axis_tvalid = port_valid && open && request_n;
+  assign m_axis_tvalid = offer && por_synced_n;
   assign port_fire     = m_axis_tvalid && m_axis_tready;
   assign port_free     = !port_valid || port_fire;
 
@@ -83,11 +92,15 @@ module cmp_egress (
   // Port register
   // --------------------------------------------------------------------------
 
+  assign port_valid_next = port_free ? (skid_valid || beat_valid) : port_valid;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       port_valid <= 1'b0;
-    end else if (port_free) begin
-      port_valid <= skid_valid || beat_valid;
+      offer      <= 1'b0;
+    end else begin
+      port_valid <= port_valid_next;
+      offer      <= port_valid_next && ports_allowed;
     end
   end
 
@@ -112,6 +125,6 @@ module cmp_egress (
   // --------------------------------------------------------------------------
 
   // The merger never offers a beat while both registers are full
-  assert property (@(posedge clk) disable iff (!reset_n) beat_valid |-> !skid_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) beat_valid |-> !skid_valid);
 
 endmodule

@@ -5,7 +5,7 @@
 module cmp_ingress (
   input  logic         clk,
   input  logic         reset_n,
-  input  logic         request_n,
+  input  logic         por_n,
   input  logic         ports_allowed,
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
@@ -24,6 +24,21 @@ module cmp_ingress (
 );
 
   // --------------------------------------------------------------------------
+  // Port enable
+  // --------------------------------------------------------------------------
+
+  // A local por_n synchronizer gates s_axis_tready beside the port, so the
+  // central reset control reaches the port through flops only.
+  logic por_synced_n;
+
+  cmp_sync u_por_sync (
+    .clk     (clk),
+    .clear_n (por_n),
+    .d       (1'b1),
+    .q       (por_synced_n)
+  );
+
+  // --------------------------------------------------------------------------
   // Handshake
   // --------------------------------------------------------------------------
 
@@ -37,7 +52,7 @@ module cmp_ingress (
   logic         skid_load;
   logic         skid_valid_next;
 
-  assign s_axis_tready = ready && request_n;
+  assign s_axis_tready = ready && por_synced_n;
   assign port_fire     = s_axis_tvalid && s_axis_tready;
 
   assign port_free = !beat_valid || beat_take;
@@ -106,6 +121,6 @@ module cmp_ingress (
   // --------------------------------------------------------------------------
 
   // The registered ready must never accept a beat with both registers full
-  assert property (@(posedge clk) disable iff (!reset_n) port_fire |-> !skid_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) port_fire |-> !skid_valid);
 
 endmodule

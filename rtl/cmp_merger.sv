@@ -165,9 +165,9 @@ module cmp_merger (
   // --------------------------------------------------------------------------
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_check
-    assert property (@(posedge clk) disable iff (!reset_n) !(word_valid[lane] && (count[lane] == 4'(DEPTH))));
-    assert property (@(posedge clk) disable iff (!reset_n) count[lane] <= 4'(DEPTH));
-    assert property (@(posedge clk) disable iff (!reset_n) owed[lane] <= 4'(DEPTH));
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(word_valid[lane] && (count[lane] == 4'(DEPTH))));
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) count[lane] <= 4'(DEPTH));
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) owed[lane] <= 4'(DEPTH));
   end
 
 endmodule

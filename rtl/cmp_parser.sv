@@ -291,6 +291,6 @@ module cmp_parser (
   // --------------------------------------------------------------------------
 
   // A configuration beat never meets open fields or flushes
-  assert property (@(posedge clk) disable iff (!reset_n) is_config |-> (pending == '0) && (flush == '0));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) is_config |-> (pending == '0) && (flush == '0));
 
 endmodule

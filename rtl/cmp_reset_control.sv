@@ -7,7 +7,6 @@ module cmp_reset_control (
   input  logic test_mode,
   input  logic por_n,
   input  logic rst_n,
-  output logic request_n,
   output logic ports_allowed,
   output logic lane_reset_n,
   output logic spine_reset_n
@@ -18,10 +17,11 @@ module cmp_reset_control (
   // --------------------------------------------------------------------------
 
   // Both edges of rst_n are synchronized, and por_n clears the flops
-  // asynchronously. The output therefore also serves the port gating,
-  // which must fall with por_n before the first core edge.
+  // asynchronously. The ports keep local por_n synchronizers of their own
+  // and see this request only through their flops.
   logic request_synced_n;
   logic pin_request_n;
+  logic request_n;
 
   cmp_sync u_request_sync (
     .clk     (clk),

@@ -147,8 +147,8 @@ module cmp_steering (
   // --------------------------------------------------------------------------
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_check
-    assert property (@(posedge clk) disable iff (!reset_n) credit_count[lane] <= 4'd8);
-    assert property (@(posedge clk) disable iff (!reset_n) !(config_target[lane] && (field_request[lane] || flush_request[lane])));
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) credit_count[lane] <= 4'd8);
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(config_target[lane] && (field_request[lane] || flush_request[lane])));
   end
 
 endmodule

@@ -60,7 +60,6 @@ module surabaya_cmp (
   // Reset control
   // --------------------------------------------------------------------------
 
-  logic request_n;
   logic ports_allowed;
   logic lane_reset_n;
   logic spine_reset_n;
@@ -70,7 +69,6 @@ module surabaya_cmp (
     .test_mode     (test_mode),
     .por_n         (por_n),
     .rst_n         (rst_n),
-    .request_n     (request_n),
     .ports_allowed (ports_allowed),
     .lane_reset_n  (lane_reset_n),
     .spine_reset_n (spine_reset_n)
@@ -110,7 +108,7 @@ module surabaya_cmp (
   cmp_ingress u_ingress (
     .clk           (core_clk),
     .reset_n       (spine_reset_n),
-    .request_n     (request_n),
+    .por_n         (por_n),
     .ports_allowed (ports_allowed),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
@@ -395,7 +393,7 @@ module surabaya_cmp (
   cmp_egress u_egress (
     .clk           (core_clk),
     .reset_n       (spine_reset_n),
-    .request_n     (request_n),
+    .por_n         (por_n),
     .ports_allowed (ports_allowed),
     .beat_valid    (merged_valid),
     .beat_data     (merged_data),
