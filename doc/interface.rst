@@ -59,7 +59,7 @@ ports.
 
 The ports of ``cmp_lane`` lie on its spine-facing edge in this order from south
 to north, in both orientations. The lane has one parameter, ``BYPASS_BINS``
-(default 8), and the top instantiates every lane without an override.
+(default 16), and the top instantiates every lane without an override.
 
 .. table:: Lane ports, south to north
 
@@ -163,8 +163,11 @@ resource. Stream order means the order of the beats at the south port.
 --------------
 
 A beat is taken on an edge where ``s_axis_tvalid`` and ``s_axis_tready`` are
-both 1. ``s_axis_tready`` falls when a lane's launch register holds a field
-without a credit, or when a configuration beat waits for earlier fields. It
+both 1. ``s_axis_tready`` falls for one of three reasons. A lane's launch
+register holds a field without a credit, a configuration beat waits for
+earlier fields, or a ``SET_LENGTH`` or ``SET_FIELD`` beat sits in the port
+register. In the last case the next beat waits one cycle, because its field
+positions are formed from the descriptor as it enters the port register. It
 is 0 from the first core edge after a synchronized reset request until the
 reset pipeline has released. A ``por_n`` assertion forces it to 0 at once.
 

@@ -37,18 +37,21 @@ times around the spine.
 
 A lane codes one context bin, or ``BYPASS_BINS`` bypass bins, per cycle. A hit
 costs 9 coder cycles and a miss costs 1 + 64 / ``BYPASS_BINS`` cycles, which is
-also 9 at the default width of 8. Four lanes therefore sustain 4 / 9 = 0.444
-fields per cycle, or 31 Gb/s of 64-bit fields at 1.1 GHz.
+5 at the chosen width of 16. Four lanes therefore sustain at least 4 / 9 =
+0.444 fields per cycle, or 31 Gb/s of 64-bit fields at 1.1 GHz, and more
+wherever fields miss.
 
 .. table:: Lane parameter
 
    ===============  =======  ======  ==============================================
    Parameter        Default  Legal   Effect
    ===============  =======  ======  ==============================================
-   ``BYPASS_BINS``  8        4 8 16  bypass bins per coder cycle, miss cost only
+   ``BYPASS_BINS``  16       4 8 16  bypass bins per coder cycle, miss cost only
    ===============  =======  ======  ==============================================
 
-The code does not depend on ``BYPASS_BINS``, because a group of k bypass bins
+The width was set to 16 after trial synthesis at all three legal values,
+because it brought the lane nearest its planned size (run 001 of the run
+records). The code does not depend on ``BYPASS_BINS``, because a group of k bypass bins
 gives the same low and range as k single bypass bins. Only the cycle count of
 a miss changes, so the test cases hold for every legal width.
 
@@ -356,7 +359,8 @@ dictionary writes are not counted.
    n            number of field tokens             1
    ===========  =================================  ==========
 
-An empty chunk is therefore one zero word and a count word of 0. Context
+An empty chunk is therefore one zero word and a count word of 0. A chunk holds
+at most 2^32 - 1 field tokens, so the upper 32 bits of the count word are 0. Context
 states persist across chunks, so a chunk decodes only after the earlier chunks
 of its lane. Range and low restart for every chunk. The output FIFO holds 8
 words.
@@ -402,7 +406,8 @@ cycle.
    words         ``out_credit``      8       0 in the lane           merger pulses 8 times
    ============  ==================  ======  ======================  ==========================
 
-A credit is a one-cycle pulse for one freed slot. A lane drives ``out_valid``
+A credit is a one-cycle pulse for one freed slot. A credit taken on an edge
+may be spent from the next edge on. A lane drives ``out_valid``
 only with a credit in hand, and steering sends a token only with a credit in
 hand. Both ends of each channel leave reset on the same edge (section 12.4),
 so no credit or word from before a reset is counted after it.
@@ -453,13 +458,21 @@ counter requests the PLL once lock has been seen high for 256 consecutive
 reference cycles. The request is sticky until ``por_n``.
 
 The switch has an enable chain of two flops in each clock domain,
-cross-coupled, and a ``cmp_clock_gate`` on each clock. The PLL branch is ANDed
+cross-coupled, and a ``cmp_clock_gate`` on each clock. The reference chain
+has a third flop on the falling edge of the reference clock, and the PLL chain
+reads that flop. The gate's latch keeps the last reference pulse high for half
+a reference cycle after its enable falls, so the PLL chain must start only
+once that pulse has ended, or the two branches would overlap at the OR. The PLL branch is ANDed
 after its gate with its enable flop, which ``por_n`` clears asynchronously. The
 two branches are ORed, and ``cmp_clock_mux`` then selects ``scan_clk`` when
 ``test_mode`` is 1. The PLL-domain enable flops are clocked by ``clk_out``, or
 by ``scan_clk`` in test mode. The switch stays on the PLL until ``por_n``. A
 later loss of lock shows only on ``stat_pll_locked``. ``stat_on_pll`` is 1
 while the PLL branch is selected.
+
+The PLL is taken to drop ``lock`` whenever ``clk_out`` stops, so the
+controller never asks again for a stopped PLL after ``por_n``. The PLL's own
+specification must guarantee this.
 
 The AND after the PLL gate is needed because the gate's latch holds while its
 clock is high. Without it a ``clk_out`` stopped high would hold the core clock
@@ -485,6 +498,11 @@ or a context SRAM.
    ``rst_n``   synchronized to the core     engine only (parser, steering, spine, merger,    clock switch, PLL request,
                clock, active low            lanes, ``stat_cfg_error``)                       ``stat_pll_locked``, SRAMs
    ==========  ===========================  ===============================================  =========================
+
+Registers hold unknown values at power-up. The control outputs
+(``s_axis_tready``, ``m_axis_tvalid``, ``stat_on_pll``) are defined from the
+first assertion of ``por_n`` on, and every control output is known once the
+reset pipeline has released.
 
 ``rst_n`` is taken by a ``cmp_sync`` on the core clock, whose flops ``por_n``
 clears asynchronously. The core clock keeps running on whichever source it
@@ -547,8 +565,9 @@ ends of each channel therefore enter and leave reset on the same edge.
 
 ``s_axis_tready`` and ``m_axis_tvalid`` come from flops that go low on the
 first core edge after the synchronized reset request and stay low until stage
-2 has released. They are also ANDed with the ``por_n`` synchronizer output,
-which falls asynchronously with ``por_n``. No port accepts or offers a
+2 has released. Each is also ANDed with a two-flop ``por_n`` synchronizer of
+its own beside the port, which falls asynchronously with ``por_n``. A local
+synchronizer keeps the AND next to its port at both ends of the spine. No port accepts or offers a
 transfer while the logic behind it is in reset.
 
 A reset cuts every open chunk without ``m_axis_tlast``. The first north beat of
