@@ -245,7 +245,11 @@ module cmp_coder
     if (c3_write && c3_ram == c2_ram && c3_word == c2_word) begin
       carried = (carried & ~c3_mask) | (c3_data & c3_mask);
     end
-    carried[8*c2_position +: 8] = {1'b0, new_mps, new_state};
+    for (int b = 0; b < 8; b++) begin
+      if (c2_position == 3'(b)) begin
+        carried[8*b +: 8] = {1'b0, new_mps, new_state};
+      end
+    end
   end
 
   assign own_bytes = 8'd1 << c2_position;
