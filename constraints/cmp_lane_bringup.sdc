@@ -8,7 +8,6 @@
 create_clock -name ref_clk -period 10000.0 [get_ports clk]
 set_clock_uncertainty -setup 27.0 [get_clocks ref_clk]
 set_clock_uncertainty -hold   8.0 [get_clocks ref_clk]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 
 # ------------------------------------------------------------------------------
 # Mode

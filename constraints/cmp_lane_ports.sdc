@@ -25,9 +25,14 @@ set scan_outputs  [get_ports {scan_out*}]
 # Drivers and loads
 # ------------------------------------------------------------------------------
 # Spine registers and transport buffers drive the lane from a few microns away.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $token_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $word_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $scan_inputs
+# The lane's timing views are written with lane_drivers set to 0, since a
+# driving cell would be counted into every arc of the view.
+if {![info exists lane_drivers] || $lane_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $token_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $word_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $scan_inputs
+}
 set_load 4.0 $lane_outputs
 set_load 4.0 $scan_outputs
 

@@ -10,10 +10,35 @@ set_routing_layers -signal $::env(ROUTING_LAYERS)
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Every port that switches gets a buffer of its own. scan_en is held by case
-# analysis in the functional constraints, so its net is buffered with
-# -case_ports; it fans out to every scan flop.
+# Every port that switches gets a buffer of its own. buffer_ports passes over
+# inputs under case analysis, so every input that still meets logic, other
+# than a clock's, gets PORT_BUFFER here. repair_design -case_ports then builds
+# the trees behind them, such as scan_en's to every scan flop.
 buffer_ports
+
+set port_buffer BUFx4_ASAP7_75t_R
+if {[info exists ::env(PORT_BUFFER)]} {
+    set port_buffer $::env(PORT_BUFFER)
+}
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set loads    [$net getITerms]
+    set buffered [expr {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]}]
+    set clocked  0
+    foreach load $loads {
+        if {[[$load getMTerm] getSigType] eq "CLOCK"} {
+            set clocked 1
+        }
+    }
+    if {!$buffered && !$clocked && [llength $loads]} {
+        set name [$port getName]
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+                      -buffer_name ${name}_port_buffer -net_name ${name}_port_net
+    }
+}
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"

@@ -39,6 +39,15 @@ sdc  = ["constraints/cmp_lane_shift.sdc"]
 # ------------------------------------------------------------------------------
 # Lane port budgets, the same in both orientations
 # ------------------------------------------------------------------------------
+# Spine registers and transport buffers drive every input, clk too, and each
+# output sees the load of a spine input a few microns away.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.020, 0.500]
+output_ns = [0.0, 0.500]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
 [[timing.port]]
 name     = ["tok_*", "out_credit", "rst_n"]
 input_ns = [0.020, 0.500]

@@ -25,6 +25,13 @@ proc snap {value step} {
     expr {round($value / $step) * $step}
 }
 
+# Macro bottoms go to whole steps of 2.16 um, where the rows (0.270) and the
+# M4 tracks (0.048) meet, so that every memory pin lies on an M4 track. One
+# such step between stacked memories keeps the wires from a memory's lowest
+# pins clear of the M4 obstruction of the one below.
+set bottom_step 2.160
+set macro_gap   2.160
+
 # ------------------------------------------------------------------------------
 # Dictionaries
 # ------------------------------------------------------------------------------
@@ -33,12 +40,13 @@ proc snap {value step} {
 set dictionaries [macros_of fakeram_256x64]
 set dict_height  42.000
 set dict_width   16.720
-set dict_bottom  [snap [expr {($height - [llength $dictionaries] * $dict_height) / 2}] 0.270]
+set dict_count   [llength $dictionaries]
+set dict_bottom  [snap [expr {($height - $dict_count * $dict_height - ($dict_count - 1) * $macro_gap) / 2}] $bottom_step]
 
 set y $dict_bottom
 foreach name $dictionaries {
     place_macro -macro_name $name -location [list 0 $y] -orientation MY -exact
-    set y [expr {$y + $dict_height}]
+    set y [expr {$y + $dict_height + $macro_gap}]
 }
 
 # ------------------------------------------------------------------------------
@@ -50,12 +58,13 @@ foreach name $dictionaries {
 set contexts     [macros_of fakeregfile_128x64]
 set ctx_height   33.600
 set ctx_left     [snap [expr {$dict_width + 0.36 * ($width - $dict_width)}] 0.432]
-set ctx_bottom   [snap [expr {$height / 2 - [llength $contexts] * $ctx_height / 2}] 0.270]
+set ctx_count    [llength $contexts]
+set ctx_bottom   [snap [expr {($height - $ctx_count * $ctx_height - ($ctx_count - 1) * $macro_gap) / 2}] $bottom_step]
 
 set y $ctx_bottom
 foreach name $contexts {
     place_macro -macro_name $name -location [list $ctx_left $y] -orientation MY -exact
-    set y [expr {$y + $ctx_height}]
+    set y [expr {$y + $ctx_height + $macro_gap}]
 }
 
 foreach inst [$block getInsts] {

@@ -16,13 +16,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 # Core grid
 # ------------------------------------------------------------------------------
-# M1 and M2 rails follow the rows. M5 and M6 straps 5.4 um apart carry the lane,
-# and the M6 straps are its VDD and VSS pins at the top level.
+# M1 and M2 rails follow the rows. M5 and M6 straps 1.8 um apart carry the lane,
+# and the M6 straps are its VDD and VSS pins at the top level. The lane's share
+# of the drop is 0.3 %: at 5.4 um a row end beside a memory, with its rail's
+# nearest via 2.4 um away, dropped 0.5 %, and the context memories 0.8 %.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 1.8 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 1.8 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
