@@ -15,13 +15,13 @@ lie about 1% under those of the flow's own synthesis.
 
 The table gives the figures of the three runs.
 
-==============  =======  =========  ==========  ====================
+===============  =======  =========  ==========  ====================
 ``BYPASS_BINS``  Cells    Registers  Area (um2)  Estimated slack (ps)
-==============  =======  =========  ==========  ====================
-4               12,645   3,177      5,225       +3
-8               12,419   3,189      5,239       +1
-16              13,286   3,278      5,322       +5
-==============  =======  =========  ==========  ====================
+===============  =======  =========  ==========  ====================
+4                12,645   3,177      5,225       +3
+8                12,419   3,189      5,239       +1
+16               13,286   3,278      5,322       +5
+===============  =======  =========  ==========  ====================
 
 All three widths lie far under the planned 23,000 cells. The estimate of
 23,000 assumed about 0.15 um2 a cell, while the lane's logic needs only about
