@@ -74,7 +74,8 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=switch_resets",
-      "+test=pll_stop"
+      "+test=pll_stop",
+      "+test=columns"
     ]
   },
   "spec": "doc/specification.rst",

@@ -42,7 +42,9 @@
       "+test=mixed",
       "+test=ctx_behind_hit",
       "+test=flush",
-      "+test=credits"
+      "+test=credits",
+      "+test=runs",
+      "+test=stalls"
     ]
   },
   "spec": "doc/specification.rst",

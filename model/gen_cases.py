@@ -3,6 +3,7 @@
 # gen_cases.py  Writes and checks the generated test cases
 # ------------------------------------------------------------------------------
 
+import copy
 import os
 import random
 import sys
@@ -10,7 +11,7 @@ import sys
 from engine import (
     LANES, SLOTS, COLUMNS, DICT_ENTRIES, BEAT_BYTES, WORD_MASK,
     KIND_FIELD, KIND_DICT, KIND_CONTEXT, KIND_SEED, KIND_FLUSH,
-    ModelError, Engine, Lane, run_beats, context_location, field_hash,
+    ModelError, Engine, Lane, Coder, run_beats, context_location, field_hash,
     beat_set_length, beat_set_field, beat_set_map, beat_set_seed,
     beat_dict_write, beat_ctx_write,
 )
@@ -346,6 +347,80 @@ def check_segment(name, beats, bypass_bins=BYPASS_BINS):
 
 
 # ------------------------------------------------------------------------------
+# Code shaping
+# ------------------------------------------------------------------------------
+
+# A width-8 miss adds v x R to low x 2^64, so its value can set bits 71:9 of
+# low to any pattern. Shaped values give words of ones in the code, carries
+# into them and closes right behind them, which random values almost never do.
+
+SHAPE_TOP_BIT = 400
+
+
+def peek_context(lane, slot, prev_hit, node):
+    sram, word, byte = context_location(slot, prev_hit, node)
+    value = (lane.context[sram][word] >> (8 * byte)) & 0xFF
+    return value & 0x3F, (value >> 6) & 1
+
+
+def coder_copy(lane):
+    coder = Coder()
+    coder.range, coder.low, coder.bits = lane.coder.range, lane.coder.low, lane.coder.bits
+    return coder
+
+
+def flag_coder(lane, slot):
+    # Coder after the hit flag of a miss, the lane left unchanged
+    coder = coder_copy(lane)
+    coder.context_bin(0, *peek_context(lane, slot, lane.prev_hit[slot], 0))
+    return coder
+
+
+def reach(base, scale, target, accept):
+    # Value with base + v x R in the 512-wide step at target and bits 8:0 accepted
+    for offset in range(0, 513 - scale, 5):
+        value = -(-(target + offset - base) // scale)
+        if not 0 <= value < 1 << 64:
+            continue
+        low = base + value * scale
+        if low >> 9 == target >> 9 and accept(low & 511):
+            return value
+    return None
+
+
+def shaped_value(lane, slot, shape):
+    coder = flag_coder(lane, slot)
+    scale = coder.range
+    base = coder.low << 64
+    value = None
+    if shape == "carry":
+        # bits 72:0 roll over and the carry runs into the bits above
+        for top in range(72, 8, -1):
+            value = reach(base, scale, ((base >> (top + 1)) + 1) << (top + 1), lambda rest: True)
+            if value is not None:
+                break
+    else:
+        # ones from the highest reachable bit down to bit 9; "ones" leaves bits
+        # 8:0 at 257 or more, so a close carries through them and the next miss
+        # can fill or carry them, "ones_end" leaves them at 1 to 256, so the
+        # last code word of a close right behind is all ones
+        if shape == "ones":
+            accept = lambda rest: rest >= 257
+        else:
+            accept = lambda rest: 1 <= rest <= 256
+        for top in range(SHAPE_TOP_BIT, 8, -1):
+            target = (base >> (top + 1) << (top + 1)) | ((1 << (top + 1)) - 512)
+            if target < base:
+                continue
+            value = reach(base, scale, target, accept)
+            if value is not None:
+                break
+    if value is None or lane.dictionary[slot][field_hash(lane.seed[slot], value, 8)] == value:
+        return None
+    return value
+
+
+# ------------------------------------------------------------------------------
 # Top-level cases
 # ------------------------------------------------------------------------------
 
@@ -518,6 +593,95 @@ def case_bad_opcode():
     return [host]
 
 
+class ShapedHost(Host):
+
+    def __init__(self, seed):
+        super().__init__(seed)
+        self.engine = Engine(BYPASS_BINS)
+        self.synced = 0
+
+    def sync(self):
+        for beat in self.beats[self.synced:]:
+            self.engine.beat(*beat)
+        self.synced = len(self.beats)
+
+    def load_contexts(self):
+        for lane in range(LANES):
+            for sram in range(2):
+                for word in range(128):
+                    self.config(beat_ctx_write(lane, sram, word, context_word(self.random)))
+
+    def shaped_packet(self, count, hit_rate, shapes):
+        # Values are chosen on copies of the lanes, field by field in offset order
+        self.sync()
+        lanes = copy.deepcopy(self.engine.lanes)
+        columns = sorted((self.offset[column], column) for column in range(COLUMNS) if self.enable[column])
+        records = []
+        for _ in range(count):
+            values = {}
+            for _, column in columns:
+                lane, slot = self.slot_of(column)
+                value = None
+                shape = self.random.choice(shapes)
+                if shape and self.width[column] == 8:
+                    value = shaped_value(lanes[lane], slot, shape)
+                if value is None:
+                    value = self.value(column, hit_rate)
+                lanes[lane].field(slot, self.width[column], value)
+                values[column] = value
+            records.append(values)
+        self.packet(records)
+
+    def first_column(self, lane):
+        columns = sorted((self.offset[column], column) for column in range(COLUMNS)
+                         if self.enable[column] and self.map_lane[column] == lane)
+        return columns[0][1]
+
+
+def case_columns():
+    host = ShapedHost(1009)
+    for lane in range(LANES):
+        for slot in range(SLOTS):
+            host.set_seed(lane, slot, host.random.getrandbits(8))
+            host.load_dictionary(lane, slot, list(range(1, 9)))
+    host.load_contexts()
+
+    # Every column at every lane and slot, every width at every lane
+    seen = set()
+    for phase in range(8):
+        for column in range(COLUMNS):
+            host.set_map(column, (column // SLOTS + phase) % LANES, (column + phase // 2) % SLOTS)
+        host.layout([(column, (column + 3 * phase) % 8 + 1) for column in range(COLUMNS)])
+        for column in range(COLUMNS):
+            seen.add((column, host.map_lane[column], host.map_slot[column]))
+            seen.add((host.map_lane[column], host.width[column]))
+        host.shaped_packet(3, 0.5, [None])
+    for lane in range(LANES):
+        for column in range(COLUMNS):
+            if not any((column, lane, slot) in seen for slot in range(SLOTS)):
+                raise ModelError("columns: column %d never at lane %d" % (column, lane))
+        for width in range(1, 9):
+            if (lane, width) not in seen:
+                raise ModelError("columns: width %d never at lane %d" % (width, lane))
+
+    # Context write right behind a busy lane, then a field on the same SRAM
+    host.layout([(column, 8) for column in range(COLUMNS)])
+    for lane in range(LANES):
+        for same_word in (False, True):
+            host.shaped_packet(3, 0.0, [None])
+            host.sync()
+            slot = host.map_slot[host.first_column(lane)]
+            sram, word, _ = context_location(slot, host.engine.lanes[lane].prev_hit[slot], 0)
+            host.config(beat_ctx_write(lane, sram, word if same_word else word ^ 1, context_word(host.random)))
+            host.shaped_packet(1, 0.5, [None])
+
+    # Words of ones, carries into them and closes behind them in every lane
+    for _ in range(6):
+        host.shaped_packet(4, 0.3, ["ones", "ones", "ones", "carry", None])
+        host.shaped_packet(1, 0.3, ["ones"])
+    return [host]
+
+
 TOP_CASES = {
     "workload":      case_workload,
     "one_record":    case_one_record,
@@ -527,6 +691,7 @@ TOP_CASES = {
     "reset_mid":     case_reset_mid,
     "reset_discard": case_reset_discard,
     "bad_opcode":    case_bad_opcode,
+    "columns":       case_columns,
 }
 
 
@@ -663,12 +828,90 @@ def lane_flush():
     return host
 
 
+class ShapedLaneHost(LaneHost):
+
+    def __init__(self, seed):
+        super().__init__(seed)
+        self.lane = Lane(BYPASS_BINS)
+        self.synced = 0
+
+    def sync(self):
+        for token in self.tokens[self.synced:]:
+            self.lane.token(*token)
+        self.synced = len(self.tokens)
+
+    def load_contexts(self):
+        for sram in range(2):
+            for word in range(128):
+                self.tokens.append((KIND_CONTEXT, 0, 0, sram << 7 | word, context_word(self.random)))
+
+    def random_field(self):
+        slot = self.random.randrange(SLOTS)
+        if self.random.random() < 0.6:
+            self.field(slot, 8, self.hit_value(slot, 8))
+        else:
+            self.field(slot, 8, self.miss_value(slot, 8))
+
+    def shaped(self, shape):
+        self.sync()
+        slot = self.random.randrange(SLOTS)
+        value = shaped_value(self.lane, slot, shape)
+        self.field(slot, 8, value if value is not None else self.miss_value(slot, 8))
+
+    def align_end(self):
+        # Hits until the next miss ends the code on a word boundary
+        for _ in range(400):
+            self.sync()
+            slot = self.random.randrange(SLOTS)
+            if (flag_coder(self.lane, slot).bits + 64 + 1) % 64 == 0:
+                value = shaped_value(self.lane, slot, "ones_end")
+                if value is not None:
+                    self.field(slot, 8, value)
+                    return
+            self.field(slot, 8, self.hit_value(slot, 8))
+        raise ModelError("no word-aligned close found")
+
+
+# Steps: h random field, z random miss, o ones, c carry, e ones ending the
+# code on a word boundary, f flush
+SHAPE_PLANS = (
+    "zoozf", "hooocz", "zocf", "hozhf", "zooof", "zof", "zef", "hzeff",
+    "ooooczf", "zoozoocf", "hoocoocf", "zoeff", "ohf", "zoooozf", "hzecf",
+    "zooczoof", "hoooeff", "zocozf", "oocf", "zeef", "hooooooczf", "ozoozf",
+)
+
+
+def lane_runs():
+    host = ShapedLaneHost(4006)
+    for slot in range(SLOTS):
+        host.set_seed(slot, host.random.getrandbits(8))
+        host.load_dictionary(slot, 8)
+    host.load_contexts()
+    for _ in range(2):
+        for plan in SHAPE_PLANS:
+            for step in plan:
+                if step == "h":
+                    host.random_field()
+                elif step == "z":
+                    host.field(0, 8, host.miss_value(0, 8))
+                elif step == "o":
+                    host.shaped("ones")
+                elif step == "c":
+                    host.shaped("carry")
+                elif step == "e":
+                    host.align_end()
+                else:
+                    host.flush()
+    return host
+
+
 LANE_CASES = {
     "lane_hits":           lane_hits,
     "lane_misses":         lane_misses,
     "lane_mixed":          lane_mixed,
     "lane_ctx_behind_hit": lane_ctx_behind_hit,
     "lane_flush":          lane_flush,
+    "lane_runs":           lane_runs,
 }
 
 
