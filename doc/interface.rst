@@ -1,3 +1,7 @@
+.. ============================================================================
+.. interface.rst                     Ports and behaviour at the ports
+.. ============================================================================
+
 =====================================
 surabaya-cmp Interface
 =====================================

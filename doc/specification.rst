@@ -1,3 +1,7 @@
+.. ============================================================================
+.. specification.rst                 Specification of surabaya-cmp
+.. ============================================================================
+
 =====================================
 surabaya-cmp Specification
 =====================================
