@@ -1,0 +1,23 @@
+# ==============================================================================
+# flat.mk                           Tool commands of the flat checks
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Layout sessions
+# ------------------------------------------------------------------------------
+FLAT_THREADS      = 4
+
+# $(call flat_extract,DATABASE,SPEF,NETLIST,LOG)
+flat_extract      = FLAT_STEP=extract FLAT_DB=$(strip $(1)) FLAT_SPEF=$(strip $(2)) FLAT_NETLIST=$(strip $(3)) \
+                    $(LAYOUT_TOOL) -exit -no_splash -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(4) 2>&1 \
+                    || (tail -n 20 $(4); false)
+
+# One mode at one corner; the session prints RESULT, CLOCK and FAIL lines.
+# $(call flat_session,MODE,CORNER,SDC,LANE_NETLIST,TOP_NETLIST,TOP_SPEF,LANE_SPEFS,MACRO_LIBS,LOG)
+flat_session      = FLAT_STEP=timing FLAT_MODE=$(strip $(1)) FLAT_CORNER=$(strip $(2)) FLAT_SDC=$(strip $(3)) \
+                    FLAT_LANE_NETLIST=$(strip $(4)) FLAT_TOP_NETLIST=$(strip $(5)) FLAT_TOP_SPEF=$(strip $(6)) \
+                    FLAT_LANE_SPEFS="$(strip $(7))" FLAT_MACRO_LIBS="$(strip $(8))" \
+                    FLAT_INSERTION_PS=$(FLAT_INSERTION_PS) FLAT_SKEW_PS=$(FLAT_SKEW_PS) \
+                    $(LAYOUT_TOOL) -exit -no_splash -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(9) 2>&1; \
+                    status=$$?; grep -E '^(RESULT|CLOCK|FAIL|FLAT) ' $(9); \
+                    test $$status -eq 0 || (grep -E 'ERROR' $(9) | head -n 5; false)
