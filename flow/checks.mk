@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include tools/checks.mk
+include tools/flat.mk
 
 CHECKS                = $(BUILD)/checks
 CELL_MODELS           = $(CHECKS)/models
@@ -27,7 +28,8 @@ timed                 = start=$$(date +%s); ( $(2) ); status=$$?; \
 
 .PHONY: ci checks signoff-function early place-checks eqcheck-lane \
         check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
-        check-xprop check-xprop-selftest
+        check-xprop check-xprop-selftest flat-checks flat-timing flat-timing-selftest \
+        check-routed-top check-routed-top-selftest check-vt-mix check-vt-mix-selftest flat-extract
 
 # ------------------------------------------------------------------------------
 # CI
@@ -210,3 +212,161 @@ check-xprop-selftest: $(CELL_MODELS)/models.f
 	  echo "selftest: the four-state simulation passed an unknown control output"; exit 1; fi
 	@grep -q "control output unknown" $(CHECKS)/xprop_broken/sim.log
 	@echo "selftest: four-state simulation fails on an unknown control output"
+
+# ------------------------------------------------------------------------------
+# Flat timing of the top with its four lanes
+# ------------------------------------------------------------------------------
+# Each level is timed on sign-off's netlist and parasitics once sign-off's
+# copy of the layout holds the same cells and wires as the level's routed DEF;
+# until then on an extraction of its final database.
+FLAT                  = $(BUILD)/flat
+SIGNOFF_OUT           = $(BUILD)/signoff
+FLAT_MODES            = func bringup shift
+FLAT_INSERTION_PS     = 595
+FLAT_SKEW_PS          = 100
+FLAT_LANES            = u_lane0 u_lane1 u_lane2 u_lane3
+
+def_body              = sed -n '/^COMPONENTS/,/^END NETS/p' $(1) | sha256sum
+signoff_fresh         = $(shell out=$(SIGNOFF_OUT)/$(1); test -f $$out/layout/final.v -a -f $$out/parasitics/SS.spef \
+                          -a -f $$out/parasitics/FF.spef -a -f $$out/layout/final.def -a -f $(BUILD)/$(1)/final.def \
+                          && [ "$$($(call def_body,$$out/layout/final.def))" = "$$($(call def_body,$(BUILD)/$(1)/final.def))" ] \
+                          && echo signoff)
+FLAT_SOURCE_cmp_lane     := $(call signoff_fresh,cmp_lane)
+FLAT_SOURCE_surabaya_cmp := $(call signoff_fresh,surabaya_cmp)
+
+# $(call flat_netlist,LEVEL) and $(call flat_spef,LEVEL,CORNER)
+flat_netlist          = $(if $(FLAT_SOURCE_$(1)),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(FLAT)/$(1).v)
+flat_spef             = $(if $(FLAT_SOURCE_$(1)),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef,$(FLAT)/$(1).spef)
+flat_lane_spefs       = $(foreach lane,$(FLAT_LANES),$(lane) $(call flat_spef,cmp_lane,$(1)))
+flat_macro_libs       = views/cmp_pll_$(1).lib $(SRAM_LIBS)
+
+flat-checks: flat-timing flat-timing-selftest check-routed-top check-routed-top-selftest check-vt-mix check-vt-mix-selftest
+
+# The layout is never rebuilt from here: a missing database fails the step.
+# $(call flat_extraction,LEVEL)
+flat_extraction       = $(if $(FLAT_SOURCE_$(1)),true,\
+                          if [ ! $(FLAT)/$(1).spef -nt $(BUILD)/$(1)/14_final.odb ] || \
+                             [ ! $(FLAT)/$(1).v -nt $(BUILD)/$(1)/14_final.odb ]; then \
+                            ( $(call timed,extract $(1),$(call flat_extract,$(BUILD)/$(1)/14_final.odb,\
+                              $(FLAT)/$(1).spef,$(FLAT)/$(1).v,$(FLAT)/$(1)_extract.log)) ); \
+                          fi)
+
+flat-extract:
+	@mkdir -p $(FLAT)
+	@$(call flat_extraction,cmp_lane)
+	@$(call flat_extraction,surabaya_cmp)
+
+flat-timing: flat-extract
+	@mkdir -p $(FLAT)/timing
+	@echo "lane inputs: $(or $(FLAT_SOURCE_cmp_lane),own) $(call flat_netlist,cmp_lane) $(call flat_spef,cmp_lane,CORNER)"
+	@echo "top inputs:  $(or $(FLAT_SOURCE_surabaya_cmp),own) $(call flat_netlist,surabaya_cmp) $(call flat_spef,surabaya_cmp,CORNER)"
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in SS FF; do \
+	    ( $(call timed,flat $$mode $$corner,$(call flat_session,$$mode,$$corner,constraints/surabaya_cmp_$$mode.sdc,\
+	      $(call flat_netlist,cmp_lane),$(call flat_netlist,surabaya_cmp),$(call flat_spef,surabaya_cmp,$$corner),\
+	      $(call flat_lane_spefs,$$corner),$(call flat_macro_libs,$$(echo $$corner | tr A-Z a-z)),\
+	      $(FLAT)/timing/$${mode}_$$corner.log)) ) || failed=1; \
+	  done; \
+	done; \
+	{ echo "lane inputs: $(or $(FLAT_SOURCE_cmp_lane),own) $(call flat_netlist,cmp_lane) $(call flat_spef,cmp_lane,CORNER)"; \
+	  echo "top inputs:  $(or $(FLAT_SOURCE_surabaya_cmp),own) $(call flat_netlist,surabaya_cmp) $(call flat_spef,surabaya_cmp,CORNER)"; \
+	  grep -h -E '^(RESULT|FAIL) ' $(foreach mode,$(FLAT_MODES),$(FLAT)/timing/$(mode)_SS.log $(FLAT)/timing/$(mode)_FF.log); \
+	} > $(FLAT)/timing/summary.txt; \
+	exit $$failed
+
+# Four bad inputs: u_lane2's parasitics named as a file that does not exist,
+# read at an instance that does not exist, or cut short by their first net,
+# and the SRAMs' timing views left out. The session must fail on each,
+# naming the fault.
+FLAT_BROKEN           = $(FLAT)/selftest
+
+flat-timing-selftest: flat-extract
+	mkdir -p $(FLAT_BROKEN)
+	rm -f $(FLAT_BROKEN)/absent.spef
+	awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
+	    $(call flat_spef,cmp_lane,SS) > $(FLAT_BROKEN)/cut.spef
+	@good="$(call flat_spef,cmp_lane,SS)"; \
+	for fault in "absent:FAIL missing input" "path:not read at u_lane9" "cut:missing from their level's SPEF" \
+	             "unlinked:FAIL unlinked instances"; do \
+	  case=$${fault%%:*}; expected=$${fault#*:}; libs="$(call flat_macro_libs,ss)"; \
+	  spefs="u_lane0 $$good u_lane1 $$good u_lane2 $$good u_lane3 $$good"; \
+	  case $$case in \
+	    absent) spefs="u_lane0 $$good u_lane1 $$good u_lane2 $(FLAT_BROKEN)/absent.spef u_lane3 $$good";; \
+	    path) spefs="u_lane0 $$good u_lane1 $$good u_lane9 $$good u_lane3 $$good";; \
+	    cut) spefs="u_lane0 $$good u_lane1 $$good u_lane2 $(FLAT_BROKEN)/cut.spef u_lane3 $$good";; \
+	    unlinked) libs="views/cmp_pll_ss.lib";; \
+	  esac; \
+	  if { $(call flat_session,func,SS,constraints/surabaya_cmp_func.sdc,$(call flat_netlist,cmp_lane),\
+	       $(call flat_netlist,surabaya_cmp),$(call flat_spef,surabaya_cmp,SS),$$spefs,$$libs,\
+	       $(FLAT_BROKEN)/$$case.log); } > /dev/null; then \
+	    echo "selftest: flat timing passed the $$case case"; exit 1; fi; \
+	  grep "$$expected" $(FLAT_BROKEN)/$$case.log || \
+	    { echo "selftest: no '$$expected' for the $$case case"; exit 1; }; \
+	done; \
+	echo "selftest: flat timing fails on each bad input"
+
+# ------------------------------------------------------------------------------
+# Routed top: PLL halo, footprint, supply and layers
+# ------------------------------------------------------------------------------
+ROUTED_TOP_LEFS       = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+                        $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                        $(SRAM_LEFS) views/cmp_pll.lef $(LANE)/views/cmp_lane.lef
+ROUTED_TOP_CHECK      = scripts/check_routed_top $(foreach lef,$(ROUTED_TOP_LEFS),--lef $(lef)) --lane-def $(LANE)/final.def
+
+check-routed-top:
+	@mkdir -p $(FLAT)
+	@$(call timed,routed top,$(ROUTED_TOP_CHECK) --def $(TOP)/final.def > $(FLAT)/routed_top.log; \
+	  status=$$?; cat $(FLAT)/routed_top.log; exit $$status)
+
+# Four broken copies of the top: the controller's first enable synchronizer
+# flop moved 2 um south of the PLL, into its halo, an M3 wire of the first
+# routed net drawn across the PLL footprint, a lane's VDD pin joined to
+# VDD_PLL, and a VSS stripe laid on VDD_PLL's first M8 stripe.
+ROUTED_BROKEN         = $(FLAT)/broken_top
+
+check-routed-top-selftest:
+	mkdir -p $(ROUTED_BROKEN)
+	awk '/^    - u_pll cmp_pll / { print $$7 + 5000, $$8 - 2000, $$7 + 15000, $$8 + 1000, $$8 + 24000 }' \
+	    $(TOP)/final.def > $(ROUTED_BROKEN)/pll.txt
+	test -s $(ROUTED_BROKEN)/pll.txt
+	awk -v spot="$$(cat $(ROUTED_BROKEN)/pll.txt)" 'BEGIN { split(spot, at, " ") } \
+	    /^    - u_clock_control.u_pll_enable_sync.u_first / { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( " at[1] " " at[2] " )") } \
+	    { print }' $(TOP)/final.def > $(ROUTED_BROKEN)/halo.def
+	awk -v spot="$$(cat $(ROUTED_BROKEN)/pll.txt)" 'BEGIN { split(spot, at, " ") } /^NETS/ { nets = 1 } \
+	    nets && !done && /\+ ROUTED / { sub(/\+ ROUTED /, "+ ROUTED M3 ( " at[3] " " at[4] " ) ( * " at[5] " ) NEW "); done = 1 } \
+	    { print }' $(TOP)/final.def > $(ROUTED_BROKEN)/wire.def
+	sed 's/^    - VDD_PLL ( PIN VDD_PLL ) /&( u_lane0 VDD ) /' $(TOP)/final.def > $(ROUTED_BROKEN)/supply.def
+	stripe=$$(sed -n '/^    - VDD_PLL (/,/;$$/p' $(TOP)/final.def \
+	    | grep -o -m 1 'M8 [0-9]* + SHAPE STRIPE ( [0-9]* [0-9]* ) ( [0-9]* [0-9]* )'); \
+	test -n "$$stripe" && sed "s/^    - VSS ( PIN VSS ) .*/& + ROUTED $$stripe/" $(TOP)/final.def > $(ROUTED_BROKEN)/short.def
+	@for fault in "halo:FAIL PLL halo free" "wire:FAIL PLL footprint" "supply:FAIL VDD_PLL members" \
+	             "short:FAIL VDD_PLL isolated"; do \
+	  copy=$${fault%%:*}; expected=$${fault#*:}; \
+	  if cmp -s $(TOP)/final.def $(ROUTED_BROKEN)/$$copy.def; then \
+	    echo "selftest: the $$copy copy is not broken"; exit 1; fi; \
+	  if $(ROUTED_TOP_CHECK) --def $(ROUTED_BROKEN)/$$copy.def > $(ROUTED_BROKEN)/$$copy.log; then \
+	    echo "selftest: the check passed the broken $$copy copy"; exit 1; fi; \
+	  grep "$$expected" $(ROUTED_BROKEN)/$$copy.log || \
+	    { echo "selftest: no '$$expected' for the $$copy copy"; exit 1; }; \
+	done; \
+	echo "selftest: routed top check fails on a cell in the halo, a wire over the PLL and a joined or touched supply"
+
+# ------------------------------------------------------------------------------
+# Vt mix of both levels and of the flat design
+# ------------------------------------------------------------------------------
+VT_MIX_CHECK          = scripts/check_vt_mix --macro cmp_pll --macro fakeram_256x64 --macro fakeregfile_128x64
+
+check-vt-mix:
+	@mkdir -p $(FLAT)
+	@$(call timed,vt mix,$(VT_MIX_CHECK) --lane-def $(LANE)/final.def --top-def $(TOP)/final.def > $(FLAT)/vt_mix.log; \
+	  status=$$?; cat $(FLAT)/vt_mix.log; exit $$status)
+
+# A copy of the lane with every RVT logic cell turned SLVT
+check-vt-mix-selftest:
+	mkdir -p $(FLAT)/broken_vt
+	sed '/^COMPONENTS/,/^END COMPONENTS/ s/^\(    - [^ ]* [A-Za-z0-9]*_ASAP7_75t_\)R /\1SL /' $(LANE)/final.def > $(FLAT)/broken_vt/lane.def
+	@if $(VT_MIX_CHECK) --lane-def $(FLAT)/broken_vt/lane.def --top-def $(TOP)/final.def > $(FLAT)/broken_vt/vt_mix.log; then \
+	  echo "selftest: the Vt check passed an all-SLVT lane"; exit 1; fi
+	@grep -E "^lane .*FAIL" $(FLAT)/broken_vt/vt_mix.log
+	@echo "selftest: Vt check fails on an all-SLVT lane"
