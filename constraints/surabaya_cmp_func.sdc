@@ -21,6 +21,11 @@ set_case_analysis 0 [get_ports scan_clk]
 # is held low and only core_clk reaches the engine.
 set_case_analysis 0 [get_pins u_clock_control.u_switch.u_combine/A1]
 
+# The PLL branch's AND takes the same enable as the clock gate before it. The
+# enable rises in a cycle whose pulse the gate already holds low, and falls
+# only with por_n, so the gating check inferred on the AND is removed.
+set_disable_inferred_clock_gating [get_cells u_clock_control.u_switch.u_combine]
+
 # The scan multiplexers stay on their data inputs: functional capture never shifts.
 set_case_analysis 0 [get_ports scan_en]
 

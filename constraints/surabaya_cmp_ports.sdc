@@ -40,11 +40,6 @@ set_load 4.0 $stat_outputs
 set_max_delay 1000.0 -ignore_clock_latency -from [get_pins u_pll/ref_clk]
 set_false_path -hold -from [get_pins u_pll/ref_clk]
 
-# The fuse straps are static once the chip is powered and go straight to the
-# PLL, whose view has no check on them. Their delay only marks them as
-# constrained inputs.
-set_input_delay -max 1000.0 -clock $core_clock $strap_inputs
-set_input_delay -min    0.0 -clock $core_clock $strap_inputs
 
 # ------------------------------------------------------------------------------
 # Resets
@@ -81,5 +76,12 @@ set_output_delay {*}$outside -min   0.0 $axi_outputs
 
 set_input_delay  {*}$outside -max 300.0 $scan_inputs
 set_input_delay  {*}$outside -min  20.0 $scan_inputs
+
 set_output_delay {*}$outside -max 300.0 $scan_outputs
 set_output_delay {*}$outside -min   0.0 $scan_outputs
+
+# The fuse straps are static once the chip is powered and go straight to the
+# PLL, whose view has no check on them. Their delay only marks them as
+# constrained inputs.
+set_input_delay  {*}$outside -max 300.0 $strap_inputs
+set_input_delay  {*}$outside -min   0.0 $strap_inputs

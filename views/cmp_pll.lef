@@ -17,7 +17,7 @@ MACRO cmp_pll
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT 1.992 0.000 2.064 0.600 ;
+        RECT 2.016 0.000 2.040 0.600 ;
     END
   END ref_clk
   PIN strap[15]
@@ -25,7 +25,7 @@ MACRO cmp_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 3.432 0.000 3.504 0.600 ;
+        RECT 3.456 0.000 3.480 0.600 ;
     END
   END strap[15]
   PIN strap[14]
@@ -33,7 +33,7 @@ MACRO cmp_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 4.872 0.000 4.944 0.600 ;
+        RECT 4.896 0.000 4.920 0.600 ;
     END
   END strap[14]
   PIN strap[13]
@@ -41,7 +41,7 @@ MACRO cmp_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 6.312 0.000 6.384 0.600 ;
+        RECT 6.336 0.000 6.360 0.600 ;
     END
   END strap[13]
   PIN strap[12]
@@ -49,7 +49,7 @@ MACRO cmp_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 7.752 0.000 7.824 0.600 ;
+        RECT 7.776 0.000 7.800 0.600 ;
     END
   END strap[12]
   PIN strap[11]
@@ -57,7 +57,7 @@ MACRO cmp_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 9.192 0.000 9.264 0.600 ;
+        RECT 9.216 0.000 9.240 0.600 ;
     END
   END strap[11]
   PIN strap[10]
@@ -65,7 +65,7 @@ MACRO cmp_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 10.632 0.000 10.704 0.600 ;
+        RECT 10.656 0.000 10.680 0.600 ;
     END
   END strap[10]
   PIN strap[9]
@@ -73,7 +73,7 @@ MACRO cmp_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 12.072 0.000 12.144 0.600 ;
+        RECT 12.096 0.000 12.120 0.600 ;
     END
   END strap[9]
   PIN strap[8]
@@ -81,7 +81,7 @@ MACRO cmp_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 13.512 0.000 13.584 0.600 ;
+        RECT 13.536 0.000 13.560 0.600 ;
     END
   END strap[8]
   PIN strap[7]
@@ -89,7 +89,7 @@ MACRO cmp_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 14.952 0.000 15.024 0.600 ;
+        RECT 14.976 0.000 15.000 0.600 ;
     END
   END strap[7]
   PIN strap[6]
@@ -97,7 +97,7 @@ MACRO cmp_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 16.392 0.000 16.464 0.600 ;
+        RECT 16.416 0.000 16.440 0.600 ;
     END
   END strap[6]
   PIN strap[5]
@@ -105,7 +105,7 @@ MACRO cmp_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 17.832 0.000 17.904 0.600 ;
+        RECT 17.856 0.000 17.880 0.600 ;
     END
   END strap[5]
   PIN strap[4]
@@ -113,7 +113,7 @@ MACRO cmp_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 19.272 0.000 19.344 0.600 ;
+        RECT 19.296 0.000 19.320 0.600 ;
     END
   END strap[4]
   PIN strap[3]
@@ -121,7 +121,7 @@ MACRO cmp_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 20.712 0.000 20.784 0.600 ;
+        RECT 20.736 0.000 20.760 0.600 ;
     END
   END strap[3]
   PIN strap[2]
@@ -129,7 +129,7 @@ MACRO cmp_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 22.152 0.000 22.224 0.600 ;
+        RECT 22.176 0.000 22.200 0.600 ;
     END
   END strap[2]
   PIN strap[1]
@@ -137,7 +137,7 @@ MACRO cmp_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 23.592 0.000 23.664 0.600 ;
+        RECT 23.616 0.000 23.640 0.600 ;
     END
   END strap[1]
   PIN strap[0]
@@ -145,7 +145,7 @@ MACRO cmp_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 25.032 0.000 25.104 0.600 ;
+        RECT 25.056 0.000 25.080 0.600 ;
     END
   END strap[0]
   PIN lock
@@ -153,7 +153,7 @@ MACRO cmp_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 26.472 0.000 26.544 0.600 ;
+        RECT 26.496 0.000 26.520 0.600 ;
     END
   END lock
   PIN clk_out
@@ -161,7 +161,7 @@ MACRO cmp_pll
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT 27.912 0.000 27.984 0.600 ;
+        RECT 27.936 0.000 27.960 0.600 ;
     END
   END clk_out
   PIN VDD_PLL
