@@ -19,6 +19,7 @@ SRAM_LIBS             = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_D
 include flow/cmp_lane.mk
 include flow/surabaya_cmp.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Clean
