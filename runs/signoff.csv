@@ -13,3 +13,26 @@ cmp_lane,setup_slack_ns,0.04021
 cmp_lane,synth_cells,12999
 cmp_lane,timed_endpoints,25919
 cmp_lane,wire_length_um,102055
+surabaya_cmp,bench_cycles,9515
+surabaya_cmp,bench_data_end_ns,12866
+surabaya_cmp,bench_data_start_ns,9376
+surabaya_cmp,bench_fields_per_kcycle,533
+surabaya_cmp,bench_latency_lane0,23
+surabaya_cmp,bench_latency_lane1,43
+surabaya_cmp,bench_latency_lane2,23
+surabaya_cmp,bench_latency_lane3,53
+surabaya_cmp,bench_one_record_fields_per_kcycle,526
+surabaya_cmp,bench_one_record_steady_fields_per_kcycle,536
+surabaya_cmp,cell_area_um2,3608.54
+surabaya_cmp,core_area_um2,64593.4
+surabaya_cmp,die_area_um2,64593.4
+surabaya_cmp,excepted_endpoints,168
+surabaya_cmp,exceptions,25
+surabaya_cmp,hold_slack_ns,0.005507
+surabaya_cmp,max_delays_ns,3.727
+surabaya_cmp,period_ns,10
+surabaya_cmp,power_mw,223.667
+surabaya_cmp,setup_slack_ns,0.047246
+surabaya_cmp,synth_cells,17191
+surabaya_cmp,timed_endpoints,28027
+surabaya_cmp,wire_length_um,217088
