@@ -37,6 +37,10 @@ set_load 4.0 $stat_outputs
 # lock can change at any time and enters a two-flop synchronizer on the
 # reference clock. Its view launches it from ref_clk, so the bound names that
 # clock pin; it keeps the synchronizer's first stage beside the PLL pins.
+# The hold check is dropped because lock is asynchronous to ref_clk in the
+# PLL itself. A missed sample only delays the lock filter, which needs 256
+# stable reference cycles, and the top bench's lock-filter monitor fails any
+# run that moves to the PLL earlier.
 set_max_delay 1000.0 -ignore_clock_latency -from [get_pins u_pll/ref_clk]
 set_false_path -hold -from [get_pins u_pll/ref_clk]
 

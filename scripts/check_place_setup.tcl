@@ -53,6 +53,22 @@ check_setup -verbose -unconstrained_endpoints -no_clock > $report
 set handle [open $report]
 set lines  [split [string trim [read $handle]] "\n"]
 close $handle
+
+# The lanes' timing models see scan_en held by case analysis, which the timer
+# reports as STA-3793. The lanes are timed through in their own sign-off and
+# in the flat timing, so this line is dropped when it names lane scan_en pins
+# and nothing else.
+set kept {}
+foreach line $lines {
+    if {[regexp {^\[WARNING STA-3793\][^:]*: (.*)\.$} $line -> pins]} {
+        set others [lsearch -all -inline -not -regexp [split [string map {", " " "} $pins] " "] {^u_lane[0-3]/scan_en$}]
+        if {[llength $others] == 0} {
+            continue
+        }
+    }
+    lappend kept $line
+}
+set lines $kept
 verdict "endpoints of $mode" [expr {[llength $lines] == 0}] \
     "[llength $lines] report lines in $report [lrange $lines 0 2]"
 
