@@ -1,0 +1,31 @@
+.. ============================================================================
+.. runs.rst                          Table of the runs that decided something
+.. ============================================================================
+
+=========
+Run Table
+=========
+
+Each row is one run that decided something, and the last column names its
+record in this folder. WNS is setup at SS, hold is the worst of SS and FF, and
+area is the synthesized or placed cell area without macros. A commit names
+the flow and RTL that the run used. Ideal means before the clock tree.
+
+===============  =======  =====  ===================  ================  ============  =============  ========  ======  ==============  ======
+Run              Commit   Level  Stage reached        WNS               TNS           Hold           Overflow  DRC     Area (um2)      Record
+===============  =======  =====  ===================  ================  ============  =============  ========  ======  ==============  ======
+trial synthesis  4f90b6e  lane   synthesis, 3 widths  +1 to +5 ps est.  0             not timed      none      none    5,225 to 5,322  001
+first placement  d1de062  lane   detailed placement   +25.9 ps          0             +1.7 ps ideal  none      none    5,382 synth     none
+first placement  d1de062  top    detailed placement   -25.4 ps          -25.4 ps      -414 ps ideal  none      none    not recorded    none
+sign-off 1       f1b3a81  lane   sign-off, FAIL       +50.1 ps          0             -32.6 ps       0         0       2,494 cells     002
+sign-off 3       9a530e3  lane   SIGNOFF PASS         +40.2 ps          0             +13.1 ps       0         0       2,495 cells     002
+R1               ff2b07b  top    clock tree           +2.1 ps           not recorded  -96.4 ps       none      none    not recorded    003
+R2               ff2b07b  top    detailed routing     not timed         not timed     not timed      0         19      not recorded    003
+R7 sign-off      ff2b07b  top    sign-off, FAIL       +27.1 ps          0             +20.9 ps       0         23,212  3,503 cells     003
+R9 sign-off      98757ee  top    SIGNOFF PASS         +47.2 ps          0             +5.5 ps        0         0       3,609 cells     003
+flat timing      98757ee  both   flat, FAIL           +39.3 ps          0             +0.9 ps        none      none    none            004
+===============  =======  =====  ===================  ================  ============  =============  ========  ======  ==============  ======
+
+The sign-off command's own figures of the last passing runs stand in
+``signoff.csv``, which it writes with ``--record``, and its verdict lines in
+``excerpts/``.
