@@ -127,4 +127,14 @@ module cmp_egress (
   // The merger never offers a beat while both registers are full
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) beat_valid |-> !skid_valid);
 
+  // A beat that finds the port register free is in it after the next edge
+  property beat_registered_on_time;
+    @(posedge clk) disable iff (reset_n !== 1'b1)
+      $past(beat_valid && port_free) |->
+        port_valid && (m_axis_tdata == $past(beat_data)) && (m_axis_tkeep == $past(beat_keep)) &&
+        (m_axis_tlast == $past(beat_last)) && (m_axis_tid == $past(beat_id)) && (m_axis_tuser == $past(beat_user));
+  endproperty
+
+  assert property (beat_registered_on_time);
+
 endmodule

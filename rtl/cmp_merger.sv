@@ -170,4 +170,22 @@ module cmp_merger (
     assert property (@(posedge clk) disable iff (reset_n !== 1'b1) owed[lane] <= 4'(DEPTH));
   end
 
+  // A word that finds its buffer empty is served on the next edge, if the
+  // egress is ready and no lane ahead of it in turn holds a word. A lane's
+  // turn counts from the one after the last served.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_latency
+    property word_served_on_time;
+      @(posedge clk) disable iff (reset_n !== 1'b1)
+        $past(word_valid[lane]) && egress_ready && (count[lane] <= 4'd1) &&
+        ((count[0] == 4'd0) || (2'(0 - last_served - 1) >= 2'(lane - last_served - 1))) &&
+        ((count[1] == 4'd0) || (2'(1 - last_served - 1) >= 2'(lane - last_served - 1))) &&
+        ((count[2] == 4'd0) || (2'(2 - last_served - 1) >= 2'(lane - last_served - 1))) &&
+        ((count[3] == 4'd0) || (2'(3 - last_served - 1) >= 2'(lane - last_served - 1))) |->
+          serve && (serve_lane == 2'(lane)) && (beat_keep == 16'h00ff) &&
+          (beat_data[63:0] == $past(word_data[lane])) && (beat_last == $past(word_last[lane]));
+    endproperty
+
+    assert property (word_served_on_time);
+  end
+
 endmodule

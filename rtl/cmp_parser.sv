@@ -293,4 +293,15 @@ module cmp_parser (
   // A configuration beat never meets open fields or flushes
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) is_config |-> (pending == '0) && (flush == '0));
 
+  // Field k of a lane from one beat is launched on edge k when the lane has
+  // a credit then. The map is read after edge 0, since a SET_MAP beat may
+  // leave the port register on that edge.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_latency
+    for (genvar k = 1; k <= 4; k++) begin : g_field
+      assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+        $past(load_fields, k) && ($countones($past(column_match, k) & lane_columns[lane]) >= k) && lane_accept[lane] |->
+          field_request[lane]);
+    end
+  end
+
 endmodule

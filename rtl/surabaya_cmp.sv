@@ -411,4 +411,31 @@ module surabaya_cmp (
     .m_axis_tuser  (m_axis_tuser[0])
   );
 
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // Launch register to lane input register, one edge south and two north
+  for (genvar lane = 0; lane < 4; lane++) begin : g_token_latency
+    localparam int EDGES = 1 + lane % 2;
+
+    assert property (@(posedge core_clk) disable iff (spine_reset_n !== 1'b1)
+      $past(field_request[lane] && lane_accept[lane], EDGES) |->
+        tok_valid[lane] && (tok_kind[lane] == 3'd0) &&
+        (tok_width[lane] == $past(field_width[lane], EDGES)) && (tok_data[lane] == $past(field_value[lane], EDGES)));
+  end
+
+  // Lane output register to merger input, one edge south and none north
+  for (genvar lane = 0; lane < 4; lane++) begin : g_word_latency
+    if (lane % 2 == 0) begin : g_south
+      assert property (@(posedge core_clk) disable iff (spine_reset_n !== 1'b1)
+        $past(out_valid[lane]) |->
+          word_valid[lane] && (word_data[lane] == $past(out_data[lane])) && (word_last[lane] == $past(out_last[lane])));
+    end else begin : g_north
+      assert property (@(posedge core_clk) disable iff (spine_reset_n !== 1'b1)
+        out_valid[lane] |->
+          word_valid[lane] && (word_data[lane] == out_data[lane]) && (word_last[lane] == out_last[lane]));
+    end
+  end
+
 endmodule
