@@ -626,48 +626,54 @@ waits behind earlier fields of its lane, or for a credit, is in contention.
 14 Floorplan
 ============
 
-The top is a rectangle of 204 x 368 um, taller than wide. The spine is 60 um
-wide in the middle. ``u_lane0`` (south-west) and ``u_lane1`` (north-west) are
-placed in R0, and ``u_lane2`` (south-east) and ``u_lane3`` (north-east) in MY,
-so that every lane's port edge faces the spine. The PLL sits at the middle of
-the spine between the pairs, with its pins on its south side.
+The top is a rectangle taller than wide, with a spine of about 60 um in the
+middle. ``u_lane0`` (south-west) and ``u_lane1`` (north-west) are placed in R0,
+and ``u_lane2`` (south-east) and ``u_lane3`` (north-east) in MY, so that every
+lane's port edge faces the spine. The PLL sits at the middle of the spine
+between the pairs, with its pins on its south side.
 
-The lane size is derived from the cell estimate as follows. The average cell
-area of 0.15 um2 is taken for an ASAP7 mix with about one flop in five (a
-DFF is 0.29 um2 and a NAND2 0.087 um2).
+The lane size was first estimated from the planned cell count, with an average
+cell area of 0.15 um2 for an ASAP7 mix with about one flop in five. The first
+synthesis of the lane at full size gave far fewer cells, and the outline was
+set from it. The table gives both.
 
 .. table:: Lane size
 
-   ==================================================  ==============
-   Item                                                Value
-   ==================================================  ==============
-   standard cells, 23,000 x 0.15 um2                   3,450 um2
-   dictionary SRAMs, 4 x 16.72 x 42.00 um              2,809 um2
-   context SRAMs, 2 x 8.36 x 33.60 um                  562 um2
-   cell and macro area                                 6,821 um2
-   core area at 53% utilization                        12,870 um2
-   height, 4 x 42.00 um SRAM column plus 10 um         178 um
-   width, 12,870 / 178                                 72 um
-   ==================================================  ==============
+   ============================================  =============================  =======================
+   Item                                          Plan estimate                  First synthesis
+   ============================================  =============================  =======================
+   standard cells                                23,000 x 0.15 um2 = 3,450 um2  12,999 cells, 2,011 um2
+   dictionary SRAMs, 4 x 16.72 x 42.00 um        2,809 um2                      2,809 um2
+   context SRAMs, 2 x 8.36 x 33.60 um            562 um2                        562 um2
+   cell and macro area                           6,821 um2                      5,382 um2
+   core area at 53% utilization                  12,870 um2                     10,155 um2
+   height, 4 x 42.00 um SRAM column plus margin  178 um                         178.2 um, 165 rows
+   width, area over height, on the site grid     72 um                          57.456 um
+   ============================================  =============================  =======================
 
-The top outline follows from the lanes.
+The lane outline of 57.456 x 178.2 um is fixed from RTL freeze on (section
+19). Routing, the clock tree and repair raise the lane's utilization from 53%
+at the floorplan to 57.9% when routed.
+
+The top outline follows from the lanes. The channel is 44 rows, the largest
+whole number of rows within 12 um, which keeps the north lanes' pins on the
+track grid.
 
 .. table:: Top size
 
-   ==================================================  ==============
-   Item                                                Value
-   ==================================================  ==============
-   width, 2 x 72 um lanes + 60 um spine                204 um
-   height, 2 x 178 um lanes + 12 um channel            368 um
-   PLL footprint                                       30 x 25 um
-   PLL halo, 5 um each side                            40 x 35 um
-   side channels beside the halo, (60 - 40) / 2        10 um
-   ==================================================  ==============
+   ===============================================  ==========
+   Item                                             Value
+   ===============================================  ==========
+   width, 2 x 57.456 um lanes + 60.48 um spine      175.392 um
+   height, 2 x 178.2 um lanes + 11.88 um channel    368.28 um
+   PLL footprint                                    30 x 25 um
+   PLL halo, 5 um each side                         40 x 35 um
+   side channels beside the halo, (60.48 - 40) / 2  10.24 um
+   ===============================================  ==========
 
-The outlines are fixed at RTL freeze from the first synthesis, and the lanes
-start at 53% utilization. The channel between the south and north lane of a
-side is 12 um. The PLL has a hard placement blockage 5 um around it and routing
-obstructions on M1 to M6 over its footprint, and M7 may cross it.
+The lanes start at 53% utilization. The PLL has a hard placement blockage 5 um
+around it and routing obstructions on M1 to M6 over its footprint, and M7 may
+cross it.
 
 The ingress port registers, parser and steering sit at the south end of the
 spine next to the ``s_axis_`` pins. The merger and egress port registers sit
@@ -695,21 +701,23 @@ joined to the lanes' M6 pins and the spine's grid through M7.
 and its own M9 strap. The core straps leave the PLL footprint to ``VDD_PLL``
 and ``VSS``.
 
-The bumps of each core rail lie on a 50 um grid with 16 um pads. The sign-off
-sources are on the M9 straps under each pad.
+The bumps of each core rail lie on a 50 um grid with 16 um pads, and the two
+rails' grids are offset by 25 um in x and about 31 um in y. Each bump sits on a
+crossing of its rail's M8 and M9 straps, and the M9 straps come in bundles of
+three under each pad, because M9 is thin and carries each bump's current 25 um
+along. The sign-off sources are on the M9 straps under each pad. The grid is
+centred on the PLL, so the ``VDD_PLL`` bump lies right above it. The table
+gives the bump map of the implemented grid.
 
 .. table:: Bump map
 
-   ===========  ===================  ======================  ======
-   Net          x (um)               y (um)                  Bumps
-   ===========  ===================  ======================  ======
-   ``VDD``      27, 77, 127, 177     34 + 50 j, j = 0 to 6   28
-   ``VSS``      27, 77, 127, 177     59 + 50 j, j = 0 to 6   28
-   ``VDD_PLL``  102                  184                     1
-   ===========  ===================  ======================  ======
-
-The ``VDD_PLL`` bump is 25 um from the nearest ``VDD`` bumps, so the pads
-keep a 9 um gap.
+   ===========  ========================  ========================  =====
+   Net          x (um)                    y (um)                    Bumps
+   ===========  ========================  ========================  =====
+   ``VDD``      12.72 + 50 i, i = 0 to 3  40.47 + 50 j, j = 0 to 6  28
+   ``VSS``      37.72 + 50 i, i = 0 to 2  9.22 + 50 j, j = 0 to 7   24
+   ``VDD_PLL``  87.72                     184.22                    1
+   ===========  ========================  ========================  =====
 
 The static drop limit of 2% per rail is split into 0.3% inside a lane and
 1.7% at the top, because the drops of the two levels add. A lane draws at
@@ -842,3 +850,10 @@ Every file starts with a comment line that names the generator. No file holds
 an unknown value. A case loads every dictionary entry and context word that its
 traffic can read, and the model stops with an error on any read of an
 unloaded entry.
+
+19 RTL Freeze
+=============
+
+The RTL is frozen from the commit that adds this section on, with the lane
+outline fixed at 57.456 x 178.2 um. Every later RTL change names, in its
+commit message, the report, review finding or failing test that calls for it.
