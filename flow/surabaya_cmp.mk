@@ -55,11 +55,15 @@ $(TOP)/%: export SYNTH_HIERARCHICAL   = 1
 $(TOP)/%: export CTS_BUFFERS          = BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 $(TOP)/%: export CTS_ROOT_BUFFER      = BUFx24_ASAP7_75t_R
 $(TOP)/%: export CTS_MAX_SKEW         = 30
+# Lane feeds: the buffer beside the test mux, then the one halfway to the lane
+$(TOP)/%: export CTS_LANE_BUFFERS     = BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 $(TOP)/%: export SETUP_MARGIN         = 10
 # Bring-up reaches the core through the reference clock's own tree as well,
 # whose derated length takes 10 to 20 ps more from port hold than in the
-# functional mode that the flow repairs in.
-$(TOP)/%: export HOLD_MARGIN          = 25
+# functional mode that the flow repairs in. Flat timing takes the ports'
+# reference arrival among the lanes' registers too, which costs the ingress
+# registers another few ps.
+$(TOP)/%: export HOLD_MARGIN          = 30
 $(TOP)/%: export ANTENNA_DIODE        =
 $(TOP)/%: export ANTENNA_MARGIN       = 10
 # The lanes' views carry no power: the drop analysis takes the lane's own
@@ -92,7 +96,7 @@ $(eval $(call top_stamp,6_scan_swap,$(TOP)/5_pdn.odb $(TOP_SESSION) flow/scan_sw
 $(eval $(call top_stamp,7_global_place,$(TOP)/6_scan_swap.odb $(TOP_SESSION) flow/global_place.tcl,$(TOP_LAYOUT_SETTINGS) ROUTING_LAYERS PLACE_DENSITY))
 $(eval $(call top_stamp,8_scan_stitch,$(TOP)/7_global_place.odb $(TOP_SESSION) flow/scan_stitch.tcl,$(TOP_LAYOUT_SETTINGS) SCAN_CHAINS))
 $(eval $(call top_stamp,9_detail_place,$(TOP)/8_scan_stitch.odb $(TOP_SESSION) flow/detail_place.tcl,$(TOP_LAYOUT_SETTINGS) ROUTING_LAYERS))
-$(eval $(call top_stamp,10_cts,$(TOP)/9_detail_place.odb $(TOP_SESSION) flow/surabaya_cmp/cts.tcl,$(TOP_ROUTE_SETTINGS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW))
+$(eval $(call top_stamp,10_cts,$(TOP)/9_detail_place.odb $(TOP_SESSION) flow/surabaya_cmp/cts.tcl,$(TOP_ROUTE_SETTINGS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_LANE_BUFFERS))
 $(eval $(call top_stamp,11_global_route,$(TOP)/10_cts.odb $(TOP_SESSION) flow/global_route.tcl,$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stamp,12_detail_route,$(TOP)/11_global_route.odb $(TOP_SESSION) flow/detail_route.tcl,$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stamp,13_fill,$(TOP)/12_detail_route.odb $(TOP_SESSION) flow/fill.tcl,$(TOP_LAYOUT_SETTINGS) FILL_CELLS))

@@ -144,14 +144,18 @@ lassign [pin_place $root_driver] root_x root_y
 set lane_view   [lindex [lsearch -inline -all $::env(MACRO_LIBS_SLOW) *cmp_lane*] 0]
 set lane_mean   [lane_tree_mean $lane_view]
 
-# Two buffers a lane: one at the root, one halfway to the lane's pin.
+# Two buffers a lane: one at the root, one halfway to the lane's pin. The
+# test mux, the kit's strongest AO22, drives the top's tree and all four lane
+# buffers, so the lane buffers are kept small (CTS_LANE_BUFFERS): four BUFx24
+# inputs there slowed its edge to 90 ps and every register's clock by 30 ps.
+lassign $::env(CTS_LANE_BUFFERS) lane_root_buffer lane_half_buffer
 set count 0
 foreach pin $lanes {
     lassign [pin_place $pin] pin_x pin_y
     set half_x [expr {($root_x + $pin_x) / 2}]
     set half_y [expr {($root_y + $pin_y) / 2}]
-    set net [add_buffer $::env(CTS_ROOT_BUFFER) clock_lane_${count}_root $core_root $root_x $root_y]
-    $pin connect [add_buffer $::env(CTS_ROOT_BUFFER) clock_lane_${count}_half $net $half_x $half_y]
+    set net [add_buffer $lane_root_buffer clock_lane_${count}_root $core_root $root_x $root_y]
+    $pin connect [add_buffer $lane_half_buffer clock_lane_${count}_half $net $half_x $half_y]
     incr count
 }
 detailed_placement
