@@ -24,6 +24,8 @@ R2               ff2b07b  top    detailed routing     not timed         not time
 R7 sign-off      ff2b07b  top    sign-off, FAIL       +27.1 ps          0             +20.9 ps       0         23,212  3,503 cells     003
 R9 sign-off      98757ee  top    SIGNOFF PASS         +47.2 ps          0             +5.5 ps        0         0       3,609 cells     003
 flat timing      98757ee  both   flat, FAIL           +39.3 ps          0             +0.9 ps        none      none    none            004
+lane feeds       88b5f4b  top    SIGNOFF PASS         +43.9 ps          0             +12.4 ps       0         0       3,695 cells     005
+flat timing      88b5f4b  both   flat, PASS           +39.3 ps          0             +6.2 ps        none      none    none            005
 ===============  =======  =====  ===================  ================  ============  =============  ========  ======  ==============  ======
 
 The sign-off command's own figures of the last passing runs stand in

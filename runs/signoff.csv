@@ -23,16 +23,16 @@ surabaya_cmp,bench_latency_lane2,23
 surabaya_cmp,bench_latency_lane3,53
 surabaya_cmp,bench_one_record_fields_per_kcycle,526
 surabaya_cmp,bench_one_record_steady_fields_per_kcycle,536
-surabaya_cmp,cell_area_um2,3608.54
+surabaya_cmp,cell_area_um2,3694.67
 surabaya_cmp,core_area_um2,64593.4
 surabaya_cmp,die_area_um2,64593.4
 surabaya_cmp,excepted_endpoints,168
 surabaya_cmp,exceptions,25
-surabaya_cmp,hold_slack_ns,0.005507
+surabaya_cmp,hold_slack_ns,0.012369
 surabaya_cmp,max_delays_ns,3.727
 surabaya_cmp,period_ns,10
-surabaya_cmp,power_mw,223.667
-surabaya_cmp,setup_slack_ns,0.047246
+surabaya_cmp,power_mw,223.655
+surabaya_cmp,setup_slack_ns,0.043884
 surabaya_cmp,synth_cells,17191
 surabaya_cmp,timed_endpoints,28027
-surabaya_cmp,wire_length_um,217088
+surabaya_cmp,wire_length_um,216915
