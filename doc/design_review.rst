@@ -26,8 +26,8 @@ only once its test exists and passes.
                                                                               are launched                                    fields held by credits), pass
    4   reset leaves the spine and the lanes on different edges      high      channel ends on the lanes' stage, stretch of    top resets runs at 30 ns in mid-
                                                                               4 cycles, ports gated by the synchronizer       traffic, credit assertions, pass
-   5   four fields of one beat reach a north lane at edge 8         medium    one field per lane per cycle into per-lane      top latency run, pass for the south
-                                                                              launch registers                                lanes, printed only for the north ones
+   5   four fields of one beat reach a north lane at edge 8         medium    one field per lane per cycle into per-lane      spine latency assertions in the latency
+                                                                              launch registers                                and workload runs, pass
    6   a PLL clock stopped high holds the core clock through        medium    PLL branch ANDed after its gate with its        top pll_stop, clk_out stopped high
        ``por_n``                                                              enable flop                                     and low then por_n, pass
    7   chunks do not say where they end                             high      count word with ``out_last`` closes a chunk     decoder on every case, lane flush, pass
@@ -35,7 +35,7 @@ only once its test exists and passes.
        0.432 fields per cycle                                                 the next cycle                                  fields per 1000 cycles, pass
    9   a reset leaves an open chunk on the north port               medium    ``m_axis_tuser`` marks the first beat of        top resets and switch_resets check
                                                                               a chunk                                         the first beat's flag, pass
-   10  the IR split gives the top 1.5% against a drop of 1.6%       medium    0.3% in a lane, 1.7% at the top                 open: first top-level IR run
+   10  the IR split gives the top 1.5% against a drop of 1.6%       medium    0.3% in a lane, 1.7% at the top                 top IR run with the lanes' power, pass
    ==  ===========================================================  ========  ==============================================  ==========================================
 
 2 Second Review
