@@ -15,24 +15,27 @@ PLL in place. ``make handoff`` builds every view from a clean checkout into
 
 .. table:: Hand-off views
 
-   =========================  ====================================================
-   View                       Contents
-   =========================  ====================================================
-   ``surabaya_cmp.gds``       top layout, lanes merged, PLL abstract in place
-   ``surabaya_cmp.v``         routed top netlist, lanes and PLL as instances
-   ``surabaya_cmp_*.spef``    top parasitics at SS and FF
-   ``surabaya_cmp_*.sdc``     constraints of the func, bringup and shift modes
-   ``cmp_lane.lef``           lane abstract, pins on the spine-facing edge
-   ``cmp_lane_*.lib``         lane timing model at SS, TT and FF
-   ``cmp_lane.v``             routed lane netlist
-   ``cmp_lane_*.spef``        lane parasitics at SS and FF
-   ``cmp_lane_*.sdc``         lane constraints with the per-lane budgets
-   ``cmp_pll.lef``            PLL abstract written by the project
-   ``cmp_pll_*.lib``          PLL timing and power view at SS, TT and FF
-   ``flat_timing.rpt``        flat timing of both levels with extracted parasitics
-   =========================  ====================================================
+   ======================  =====================================================
+   View                    Contents
+   ======================  =====================================================
+   ``surabaya_cmp.gds``    top layout, lanes merged, PLL abstract in place
+   ``surabaya_cmp.v``      routed top netlist, lanes and PLL as instances
+   ``surabaya_cmp.spef``   top parasitics, one set, since the kit has one RC set
+   ``surabaya_cmp_*.sdc``  constraints of the func, bringup and shift modes
+   ``cmp_lane.gds``        lane layout
+   ``cmp_lane.lef``        lane abstract, pins on the spine-facing edge
+   ``cmp_lane_*.lib``      lane timing model at SS, TT and FF
+   ``cmp_lane.v``          routed lane netlist
+   ``cmp_lane.spef``       lane parasitics, one set
+   ``cmp_lane_*.sdc``      lane constraints with the per-lane budgets
+   ``cmp_pll.lef``         PLL abstract written by the project
+   ``cmp_pll_*.lib``       PLL timing and power view at SS, TT and FF
+   ``flat_timing.rpt``     flat timing of both levels with extracted parasitics
+   ======================  =====================================================
 
-The SRAM views are the kit's and are not copied. Figures that rest on their
+The mode SDC files read ``*_ports.sdc`` beside them and the sign-off
+command's helper for the mean clock arrival. The SRAM views are the kit's and
+are not copied. Figures that rest on their
 typical-only Liberty carry a 10% derate and are estimates.
 
 2 Outline and Pins
