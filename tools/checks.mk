@@ -41,7 +41,11 @@ reference         = $(SYNTHESIS_TOOL) ref --top $(1) $(foreach lib,$(2),--lib $(
                     $(foreach box,$(3),--blackbox $(box)) --remove-port scan_out --ignore-assertions \
                     -o $(4) --findings $(4).findings $(5) > $(6) 2>&1 || (tail -n 20 $(6); false)
 
+# The job names the cell libraries that it reads from in/lib.
+EQUIVALENCE_JOB   = tools/eqcheck_lane.job
+EQUIVALENCE_LIB_NAMES = $(shell grep -o "in/lib/[^']*" $(EQUIVALENCE_JOB) | xargs -n 1 basename)
+
 # Run in the real folder with the inputs one folder below it; only exit 0 passes.
-# $(call equivalence,FOLDER,JOB,LOG)
-equivalence       = cd $(1) && $(EQUIVALENCE_TOOL) --config $(2) > $(3) 2>&1; \
-                    status=$$?; grep -E 'Verdict|PASS|EQUIVALENT' $(3) | tail -n 3; test $$status -eq 0
+# $(call equivalence,FOLDER,LOG)
+equivalence       = cp $(EQUIVALENCE_JOB) $(1)/job.yaml && cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml > $(2) 2>&1; \
+                    status=$$?; grep -E 'Verdict|PASS|EQUIVALENT' $(2) | tail -n 3; test $$status -eq 0
