@@ -26,7 +26,7 @@ TOP_PLACED            = $(TOP)/9_detail_place.odb
 timed                 = start=$$(date +%s); ( $(2) ); status=$$?; \
                         echo "step $(1): $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
-.PHONY: ci checks signoff-function early place-checks eqcheck-lane \
+.PHONY: ci checks signoff-function early place-checks equivalence-lane \
         check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
         check-xprop check-xprop-selftest flat-checks flat-timing flat-timing-selftest \
         check-routed-top check-routed-top-selftest check-vt-mix check-vt-mix-selftest flat-extract
@@ -34,7 +34,7 @@ timed                 = start=$$(date +%s); ( $(2) ); status=$$?; \
 # ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
-ci: signoff-function place-checks eqcheck-lane early checks
+ci: signoff-function place-checks equivalence-lane early checks
 
 checks: check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
         check-xprop check-xprop-selftest
@@ -85,23 +85,22 @@ place-check-%: $(BUILD)/%/9_detail_place.odb
 # ------------------------------------------------------------------------------
 # Equivalence of the lane's placed netlist with its RTL
 # ------------------------------------------------------------------------------
-EQUIVALENCE           = $(CHECKS)/cmp_lane/eqcheck
+EQUIVALENCE           = $(CHECKS)/cmp_lane/equivalence
 EQUIVALENCE_LIBS      = $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(SRAM_LIBS)
 
-eqcheck-lane: $(LANE_PLACED)
+equivalence-lane: $(LANE_PLACED)
 	rm -rf $(EQUIVALENCE)
 	mkdir -p $(EQUIVALENCE)/in/lib
 	$(call write_netlist,$(LANE_PLACED),$(EQUIVALENCE)/placed.v,$(EQUIVALENCE)/netlist.log)
 	sed -e 's/^\( *\)output \[3:0\] scan_out;/\1wire [3:0] scan_out;/' \
 	    -e '/^module cmp_lane/,/);/{/^ *scan_out,\{0,1\}$$/d}' $(EQUIVALENCE)/placed.v > $(EQUIVALENCE)/in/net.v
 	$(call reference,cmp_lane,$(EQUIVALENCE_LIBS),fakeram_256x64 fakeregfile_128x64,$(EQUIVALENCE)/in/ref.v,$(LANE_RTL_FILES),$(EQUIVALENCE)/reference.log)
-	for name in $$(grep -o "in/lib/[^']*" tools/eqcheck_lane.job | xargs -n 1 basename); do \
+	for name in $(EQUIVALENCE_LIB_NAMES); do \
 	  if [ -f $(KIT_LIB)/$$name ]; then cp $(KIT_LIB)/$$name $(EQUIVALENCE)/in/lib/; \
 	  else gunzip -c $(KIT_LIB)/$$name.gz > $(EQUIVALENCE)/in/lib/$$name; fi || exit 1; \
 	done
 	cp -r $(LANE)/stages $(EQUIVALENCE)/in/stages
-	cp tools/eqcheck_lane.job $(EQUIVALENCE)/job.yaml
-	@$(call timed,eqcheck cmp_lane,$(call equivalence,$$(realpath $(EQUIVALENCE)),job.yaml,run.log))
+	@$(call timed,equivalence cmp_lane,$(call equivalence,$$(realpath $(EQUIVALENCE)),run.log))
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets
