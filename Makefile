@@ -20,6 +20,7 @@ include flow/cmp_lane.mk
 include flow/surabaya_cmp.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/pictures.mk
 
 # ------------------------------------------------------------------------------
 # Clean
