@@ -21,6 +21,7 @@ include flow/surabaya_cmp.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/pictures.mk
+include flow/cell_budget.mk
 
 # ------------------------------------------------------------------------------
 # Clean
