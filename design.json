@@ -57,6 +57,7 @@
     "top": "surabaya_cmp_tb",
     "files": [
       "sim/cmp_pll_ctrl_pkg.sv",
+      "tb/cmp_sram_watch.sv",
       "tb/surabaya_cmp_tb.sv"
     ],
     "inc": [],

@@ -29,6 +29,7 @@
   "bench": {
     "top": "cmp_lane_tb",
     "files": [
+      "tb/cmp_sram_watch.sv",
       "tb/cmp_lane_tb.sv"
     ],
     "inc": [],
