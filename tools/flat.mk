@@ -21,3 +21,17 @@ flat_session      = FLAT_STEP=timing FLAT_MODE=$(strip $(1)) FLAT_CORNER=$(strip
                     $(LAYOUT_TOOL) -exit -no_splash -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(9) 2>&1; \
                     status=$$?; grep -E '^(RESULT|CLOCK|FAIL|FLAT) ' $(9); \
                     test $$status -eq 0 || (grep -E 'ERROR' $(9) | head -n 5; false)
+
+# Resolved constraints of one level and mode, from its routed database
+# $(call handoff_sdc,LEVEL,DATABASE,SPEF,SDC,MACRO_LIBS_SS,MACRO_LIBS_FF,OUTPUT,LOG)
+handoff_sdc       = HANDOFF_LEVEL=$(strip $(1)) HANDOFF_DB=$(strip $(2)) HANDOFF_SPEF=$(strip $(3)) \
+                    HANDOFF_SDC=$(strip $(4)) HANDOFF_MACRO_LIBS_SS="$(strip $(5))" HANDOFF_MACRO_LIBS_FF="$(strip $(6))" \
+                    HANDOFF_SDC_OUT=$(strip $(7)) \
+                    $(LAYOUT_TOOL) -exit -no_splash -threads $(FLAT_THREADS) scripts/write_handoff_sdc.tcl > $(8) 2>&1 \
+                    || (grep -E '^FAIL|ERROR' $(8); tail -n 5 $(8); false)
+
+# One hand-off SDC read in a session of its own in FOLDER, which holds it
+# $(call handoff_sdc_check,FOLDER,LEVEL,SDC,LOG); LOG is an absolute path
+handoff_sdc_check = ( cd $(strip $(1)) && CHECK_LEVEL=$(strip $(2)) CHECK_SDC=$(strip $(3)) \
+                    $(LAYOUT_TOOL) -exit -no_splash -threads $(FLAT_THREADS) $(abspath scripts/check_handoff_sdc.tcl) \
+                    > $(4) 2>&1 ); status=$$?; grep -E '^(PASS|FAIL) ' $(4); test $$status -eq 0
