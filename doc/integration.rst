@@ -15,28 +15,47 @@ PLL in place. ``make handoff`` builds every view from a clean checkout into
 
 .. table:: Hand-off views
 
-   ======================  =====================================================
-   View                    Contents
-   ======================  =====================================================
-   ``surabaya_cmp.gds``    top layout, lanes merged, PLL abstract in place
-   ``surabaya_cmp.v``      routed top netlist, lanes and PLL as instances
-   ``surabaya_cmp.spef``   top parasitics, one set, since the kit has one RC set
-   ``surabaya_cmp_*.sdc``  constraints of the func, bringup and shift modes
-   ``cmp_lane.gds``        lane layout
-   ``cmp_lane.lef``        lane abstract, pins on the spine-facing edge
-   ``cmp_lane_*.lib``      lane timing model at SS, TT and FF
-   ``cmp_lane.v``          routed lane netlist
-   ``cmp_lane.spef``       lane parasitics, one set
-   ``cmp_lane_*.sdc``      lane constraints with the per-lane budgets
-   ``cmp_pll.lef``         PLL abstract written by the project
-   ``cmp_pll_*.lib``       PLL timing and power view at SS, TT and FF
-   ``flat_timing.rpt``     flat timing of both levels with extracted parasitics
-   ======================  =====================================================
+   ============================  =====================================================
+   View                          Contents
+   ============================  =====================================================
+   ``surabaya_cmp.gds``          top layout, lanes merged, PLL abstract in place
+   ``surabaya_cmp.v``            routed top netlist, lanes and PLL as instances
+   ``surabaya_cmp.spef``         top parasitics, one set, since the kit has one RC set
+   ``surabaya_cmp_<mode>.sdc``   top constraints of the func, bringup and shift modes
+   ``cmp_lane.gds``              lane layout
+   ``cmp_lane.lef``              lane abstract, pins on the spine-facing edge
+   ``cmp_lane_<corner>.lib``     lane timing model at slow, typical and fast
+   ``cmp_lane.v``                routed lane netlist
+   ``cmp_lane.spef``             lane parasitics, one set
+   ``cmp_lane_<mode>.sdc``       lane constraints of each mode with the lane budgets
+   ``cmp_pll.lef``               PLL abstract written by the project
+   ``cmp_pll_<corner>.lib``      PLL timing and power view at SS, TT and FF
+   ``flat_timing.rpt``           flat timing of both levels on exactly these files
+   ============================  =====================================================
 
-The mode SDC files read ``*_ports.sdc`` beside them and the sign-off
-command's helper for the mean clock arrival. The SRAM views are the kit's and
-are not copied. Figures that rest on their
-typical-only Liberty carry a 10% derate and are estimates.
+The netlists are those of the parasitics, so every net of the SPEF has its
+instances. Fill, decap and tap cells have no timing view and are left out of
+the netlists. They are in the GDS. Both SPEF files come from the project's own
+extraction of the routed levels.
+
+Every SDC file stands alone and sources no other file. Each was written from a
+timing session on its routed level with these parasitics and the clock tree
+in place, and then read by itself in ``build/handoff/`` with no file from
+elsewhere. The port budgets are delays from the clock pin of one named
+register, the one nearest the mean clock arrival of the level's registers at
+SS and FF (within 0.1 ps of the mean at both corners), so they hold at every
+corner without a helper. The top's files name top registers only and serve
+with either the lane netlist and SPEF or the lane timing model.
+
+The SRAM views are the kit's and are not copied. The lane constraints derate
+the SRAMs by 10% either way because their Liberty is typical only, and a flat
+session of the top must apply the same derate, since the top's constraints
+name no SRAM. Figures that rest on these views are estimates.
+
+The project's extraction gives about 8% more wire capacitance than the
+sign-off extraction. On these files the worst setup slack at SS is +32.9 ps,
+against +39.3 ps with the sign-off parasitics, so figures taken from the
+hand-off err on the safe side.
 
 2 Outline and Pins
 ==================
@@ -84,6 +103,42 @@ at least 30 ns. ``rst_n`` resets the engine only, and its assertion is taken
 in step with the core clock, so the AXI ports change only on core clock edges.
 Dictionaries and context states survive every reset, and the host loads the
 configuration again before data.
+
+The clock figures below count clock-network arrivals only, with the 5% timing
+derate of sign-off, over the engine's registers. Macros and the clock
+controller's own flops are left out. Insertion is the latest late arrival, and
+skew the larger of the spreads of late and of early arrivals. The PLL enable
+flop's data arrival passes the switch's AND (pin B2 of
+``u_clock_control.u_switch.u_combine``) and reaches every register, but it is
+no clock edge, so its arcs are cut for these figures. Where it is counted, the
+latest arrival reads 574.5 ps at SS. In bringup and shift the engine's clock
+comes from a port, and the figures count from that port. The table gives the
+insertion and skew of each mode.
+
+.. table:: Clock insertion and skew of the engine registers
+
+   =======  ==================  ============  ============  =======  =======
+   Mode     Source              Insertion SS  Insertion FF  Skew SS  Skew FF
+   =======  ==================  ============  ============  =======  =======
+   func     ``u_pll/clk_out``   448.0 ps      250.3 ps      41.3 ps  34.7 ps
+   bringup  ``ref_clk`` port    582.6 ps      325.4 ps      41.3 ps  34.7 ps
+   shift    ``scan_clk`` port   563.8 ps      301.9 ps      41.3 ps  34.7 ps
+   =======  ==================  ============  ============  =======  =======
+
+Each lane's clock pin is reached from ``u_pll/clk_out`` at the times below,
+taken at the input of the lane's first clock buffer. The lanes' own trees add
+the rest of the insertion.
+
+.. table:: Lane clock pin latency from the PLL output in func
+
+   ===========  ========  ========  ========  ========
+   Lane         SS early  SS late   FF early  FF late
+   ===========  ========  ========  ========  ========
+   ``u_lane0``  203.8 ps  243.1 ps  107.5 ps  126.3 ps
+   ``u_lane1``  221.3 ps  262.6 ps  118.9 ps  139.1 ps
+   ``u_lane2``  205.6 ps  245.2 ps  108.9 ps  127.9 ps
+   ``u_lane3``  223.3 ps  264.9 ps  120.7 ps  141.4 ps
+   ===========  ========  ========  ========  ========
 
 5 Timing Budgets
 ================

@@ -215,63 +215,52 @@ check-xprop-selftest: $(CELL_MODELS)/models.f
 # ------------------------------------------------------------------------------
 # Flat timing of the top with its four lanes
 # ------------------------------------------------------------------------------
-# Each level is timed on sign-off's netlist and parasitics once sign-off's
-# copy of the layout holds the same cells and wires as the level's routed DEF;
-# until then on an extraction of its final database.
+# The flat sessions read the hand-off files alone (netlists, SPEF, PLL views
+# and each mode's constraints), so that what integration receives is what was
+# timed. Only the kit's cell and SRAM views come from the platform.
 FLAT                  = $(BUILD)/flat
-SIGNOFF_OUT           = $(BUILD)/signoff
 FLAT_MODES            = func bringup shift
 FLAT_INSERTION_PS     = 595
 FLAT_SKEW_PS          = 100
 FLAT_LANES            = u_lane0 u_lane1 u_lane2 u_lane3
+FLAT_INPUTS           = $(HANDOFF)
 
-def_body              = sed -n '/^COMPONENTS/,/^END NETS/p' $(1) | sha256sum
-signoff_fresh         = $(shell out=$(SIGNOFF_OUT)/$(1); test -f $$out/layout/final.v -a -f $$out/parasitics/SS.spef \
-                          -a -f $$out/parasitics/FF.spef -a -f $$out/layout/final.def -a -f $(BUILD)/$(1)/final.def \
-                          && [ "$$($(call def_body,$$out/layout/final.def))" = "$$($(call def_body,$(BUILD)/$(1)/final.def))" ] \
-                          && echo signoff)
-FLAT_SOURCE_cmp_lane     := $(call signoff_fresh,cmp_lane)
-FLAT_SOURCE_surabaya_cmp := $(call signoff_fresh,surabaya_cmp)
+flat_lane_spefs       = $(foreach lane,$(FLAT_LANES),$(lane) $(1))
+flat_macro_libs       = $(FLAT_INPUTS)/cmp_pll_$(1).lib $(SRAM_LIBS)
 
-# $(call flat_netlist,LEVEL) and $(call flat_spef,LEVEL,CORNER)
-flat_netlist          = $(if $(FLAT_SOURCE_$(1)),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(FLAT)/$(1).v)
-flat_spef             = $(if $(FLAT_SOURCE_$(1)),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef,$(FLAT)/$(1).spef)
-flat_lane_spefs       = $(foreach lane,$(FLAT_LANES),$(lane) $(call flat_spef,cmp_lane,$(1)))
-flat_macro_libs       = views/cmp_pll_$(1).lib $(SRAM_LIBS)
+# $(call flat_run,MODE,CORNER,SDC,LANE_SPEFS,MACRO_LIBS,LOG)
+flat_run              = $(call flat_session,$(1),$(2),$(3),$(FLAT_INPUTS)/cmp_lane.v,$(FLAT_INPUTS)/surabaya_cmp.v,\
+                          $(FLAT_INPUTS)/surabaya_cmp.spef,$(4),$(5),$(6))
 
 flat-checks: flat-timing flat-timing-selftest check-routed-top check-routed-top-selftest check-vt-mix check-vt-mix-selftest
 
 # The layout is never rebuilt from here: a missing database fails the step.
 # $(call flat_extraction,LEVEL)
-flat_extraction       = $(if $(FLAT_SOURCE_$(1)),true,\
-                          if [ ! $(FLAT)/$(1).spef -nt $(BUILD)/$(1)/14_final.odb ] || \
-                             [ ! $(FLAT)/$(1).v -nt $(BUILD)/$(1)/14_final.odb ]; then \
-                            ( $(call timed,extract $(1),$(call flat_extract,$(BUILD)/$(1)/14_final.odb,\
-                              $(FLAT)/$(1).spef,$(FLAT)/$(1).v,$(FLAT)/$(1)_extract.log)) ); \
-                          fi)
+flat_extraction       = if [ ! $(FLAT)/$(1).spef -nt $(BUILD)/$(1)/14_final.odb ] || \
+                           [ ! $(FLAT)/$(1).v -nt $(BUILD)/$(1)/14_final.odb ]; then \
+                          ( $(call timed,extract $(1),$(call flat_extract,$(BUILD)/$(1)/14_final.odb,\
+                            $(FLAT)/$(1).spef,$(FLAT)/$(1).v,$(FLAT)/$(1)_extract.log)) ); \
+                        fi
 
 flat-extract:
 	@mkdir -p $(FLAT)
 	@$(call flat_extraction,cmp_lane)
 	@$(call flat_extraction,surabaya_cmp)
 
-flat-timing: flat-extract
+flat-timing: handoff-views
 	@mkdir -p $(FLAT)/timing
-	@echo "lane inputs: $(or $(FLAT_SOURCE_cmp_lane),own) $(call flat_netlist,cmp_lane) $(call flat_spef,cmp_lane,CORNER)"
-	@echo "top inputs:  $(or $(FLAT_SOURCE_surabaya_cmp),own) $(call flat_netlist,surabaya_cmp) $(call flat_spef,surabaya_cmp,CORNER)"
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in SS FF; do \
-	    ( $(call timed,flat $$mode $$corner,$(call flat_session,$$mode,$$corner,constraints/surabaya_cmp_$$mode.sdc,\
-	      $(call flat_netlist,cmp_lane),$(call flat_netlist,surabaya_cmp),$(call flat_spef,surabaya_cmp,$$corner),\
-	      $(call flat_lane_spefs,$$corner),$(call flat_macro_libs,$$(echo $$corner | tr A-Z a-z)),\
+	    ( $(call timed,flat $$mode $$corner,$(call flat_run,$$mode,$$corner,$(FLAT_INPUTS)/surabaya_cmp_$$mode.sdc,\
+	      $(call flat_lane_spefs,$(FLAT_INPUTS)/cmp_lane.spef),$(call flat_macro_libs,$$(echo $$corner | tr A-Z a-z)),\
 	      $(FLAT)/timing/$${mode}_$$corner.log)) ) || failed=1; \
 	  done; \
 	done; \
-	{ echo "lane inputs: $(or $(FLAT_SOURCE_cmp_lane),own) $(call flat_netlist,cmp_lane) $(call flat_spef,cmp_lane,CORNER)"; \
-	  echo "top inputs:  $(or $(FLAT_SOURCE_surabaya_cmp),own) $(call flat_netlist,surabaya_cmp) $(call flat_spef,surabaya_cmp,CORNER)"; \
+	{ echo "inputs: $(FLAT_INPUTS)"; \
 	  grep -h -E '^(RESULT|FAIL) ' $(foreach mode,$(FLAT_MODES),$(FLAT)/timing/$(mode)_SS.log $(FLAT)/timing/$(mode)_FF.log); \
 	} > $(FLAT)/timing/summary.txt; \
+	cp $(FLAT)/timing/summary.txt $(FLAT_INPUTS)/flat_timing.rpt; \
 	exit $$failed
 
 # Four bad inputs: u_lane2's parasitics named as a file that does not exist,
@@ -280,12 +269,12 @@ flat-timing: flat-extract
 # naming the fault.
 FLAT_BROKEN           = $(FLAT)/selftest
 
-flat-timing-selftest: flat-extract
+flat-timing-selftest: handoff-views
 	mkdir -p $(FLAT_BROKEN)
 	rm -f $(FLAT_BROKEN)/absent.spef
 	awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
-	    $(call flat_spef,cmp_lane,SS) > $(FLAT_BROKEN)/cut.spef
-	@good="$(call flat_spef,cmp_lane,SS)"; \
+	    $(FLAT_INPUTS)/cmp_lane.spef > $(FLAT_BROKEN)/cut.spef
+	@good="$(FLAT_INPUTS)/cmp_lane.spef"; \
 	for fault in "absent:FAIL missing input" "path:not read at u_lane9" "cut:missing from their level's SPEF" \
 	             "unlinked:FAIL unlinked instances"; do \
 	  case=$${fault%%:*}; expected=$${fault#*:}; libs="$(call flat_macro_libs,ss)"; \
@@ -294,10 +283,9 @@ flat-timing-selftest: flat-extract
 	    absent) spefs="u_lane0 $$good u_lane1 $$good u_lane2 $(FLAT_BROKEN)/absent.spef u_lane3 $$good";; \
 	    path) spefs="u_lane0 $$good u_lane1 $$good u_lane9 $$good u_lane3 $$good";; \
 	    cut) spefs="u_lane0 $$good u_lane1 $$good u_lane2 $(FLAT_BROKEN)/cut.spef u_lane3 $$good";; \
-	    unlinked) libs="views/cmp_pll_ss.lib";; \
+	    unlinked) libs="$(FLAT_INPUTS)/cmp_pll_ss.lib";; \
 	  esac; \
-	  if { $(call flat_session,func,SS,constraints/surabaya_cmp_func.sdc,$(call flat_netlist,cmp_lane),\
-	       $(call flat_netlist,surabaya_cmp),$(call flat_spef,surabaya_cmp,SS),$$spefs,$$libs,\
+	  if { $(call flat_run,func,SS,$(FLAT_INPUTS)/surabaya_cmp_func.sdc,$$spefs,$$libs,\
 	       $(FLAT_BROKEN)/$$case.log); } > /dev/null; then \
 	    echo "selftest: flat timing passed the $$case case"; exit 1; fi; \
 	  grep "$$expected" $(FLAT_BROKEN)/$$case.log || \

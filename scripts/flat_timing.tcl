@@ -278,16 +278,17 @@ foreach kind $checks {
 # ------------------------------------------------------------------------------
 # Clock insertion and skew
 # ------------------------------------------------------------------------------
-# core_clk starts at the PLL's output pin, so a register's core_clk arrival is
-# its insertion from that pin. Only pins that core_clk alone reaches are timed
-# here; in bring-up the engine runs on ref_clk and core_clk reaches only the
-# clock controller. The controller's own flops sit ahead of the switch and its
-# tree, and the SRAMs are macros; both are listed apart and left out of the
-# figures. Skew is the spread of late arrivals, and of early ones, so that the
-# derates do not count as skew.
+# The engine runs on core_clk from the PLL's output pin in func, on ref_clk in
+# bring-up and on scan_clk in shift, both from their ports; a register's
+# arrival of that clock is its insertion from the clock's source. The
+# controller's own flops sit ahead of the switch and its tree, and the SRAMs
+# are macros; both are listed apart and left out of the figures. Skew is the
+# spread of late arrivals, and of early ones, so that the derates do not count
+# as skew.
 set insertion_limit $::env(FLAT_INSERTION_PS)
 set skew_limit      $::env(FLAT_SKEW_PS)
-set engine_modes    {func}
+set engine_clock    [dict get {func core_clk bringup ref_clk shift scan_clk} $mode]
+set source          [expr {$engine_clock eq "core_clk" ? "u_pll/clk_out" : $engine_clock}]
 
 proc spread {pins} {
     set late  [lmap pin $pins {get_property $pin arrival_max_rise}]
@@ -303,71 +304,151 @@ proc report_spread {group pins} {
         $::mode $::corner $group [llength $pins] $earliest $latest $late_skew $early_skew]
 }
 
+# Insertion and skew of the engine registers: {insertion skew}
+proc engine_figures {} {
+    lassign [spread $::registers] earliest latest late_skew early_skew
+    return [list $latest [expr {max($late_skew, $early_skew)}]]
+}
+
 set registers {}
 set controller {}
 set macros {}
 set scopes [dict create top {} u_lane0 {} u_lane1 {} u_lane2 {} u_lane3 {}]
 set other 0
-if {[llength [get_clocks -quiet core_clk]]} {
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-        if {"core_clk" ni $clocks} {
-            incr other
-            continue
-        }
-        if {[llength $clocks] > 1} {
-            fail "[get_full_name $pin] takes core_clk with [join $clocks {, }]"
-            continue
-        }
-        set cell [get_property $pin instance]
-        if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
-            lappend macros $pin
-        } elseif {[string match u_clock_control.* [get_full_name $pin]]} {
-            lappend controller $pin
-        } else {
-            lappend registers $pin
-            set scope [lindex [split [get_full_name $pin] /] 0]
-            dict lappend scopes [expr {[dict exists $scopes $scope] ? $scope : "top"}] $pin
-        }
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {$engine_clock ni $clocks} {
+        incr other
+        continue
+    }
+    if {[llength $clocks] > 1} {
+        fail "[get_full_name $pin] takes $engine_clock with [join [lsearch -all -inline -not $clocks $engine_clock] {, }]"
+        continue
+    }
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+        lappend macros $pin
+    } elseif {[string match u_clock_control.* [get_full_name $pin]]} {
+        lappend controller $pin
+    } else {
+        lappend registers $pin
+        set scope [lindex [split [get_full_name $pin] /] 0]
+        dict lappend scopes [expr {[dict exists $scopes $scope] ? $scope : "top"}] $pin
     }
 }
-puts [format "CLOCK %-8s %-2s %d register pins on other clocks only" $mode $corner $other]
+puts [format "CLOCK %-8s %-2s %s from %s, %d register pins on other clocks only" $mode $corner \
+    $engine_clock $source $other]
+if {![llength $registers]} {
+    fail "$engine_clock reaches no engine register in $mode"
+    finish
+}
+
+# All arrivals, as the timer propagates them
+lassign [engine_figures] all_insertion all_skew
+puts [format "CLOCK %-8s %-2s all arrivals insertion %6.1f ps, skew %5.1f ps" $mode $corner $all_insertion $all_skew]
+
+# The clock muxes of the controller AND each clock with an enable (A2, B2).
+# The PLL branch's enable is a flop clocked by core_clk, so its data arrival
+# also reaches every register through the switch and, where it is the later
+# one, stands in for the clock. Cutting the enable arcs leaves the clock
+# network alone.
+set enable_pins {}
+foreach mux [get_cells -quiet u_clock_control.*.u_combine] {
+    foreach enable {A2 B2} {
+        set pin [get_pins -quiet [get_full_name $mux]/$enable]
+        if {![llength $pin]} {
+            fail "clock mux [get_full_name $mux] has no pin $enable"
+            continue
+        }
+        set_disable_timing -from $enable -to Y $mux
+        lappend enable_pins $pin
+    }
+}
+if {![llength $enable_pins]} {
+    fail "no clock mux found in u_clock_control"
+    finish
+}
+puts [format "CLOCK %-8s %-2s enable arcs cut at %s" $mode $corner \
+    [join [lmap pin $enable_pins {get_full_name $pin}] {, }]]
+
 foreach {group pins} [list controller $controller macros $macros registers $registers] {
     if {[llength $pins]} {
         report_spread $group $pins
     }
 }
+dict for {scope pins} $scopes {
+    if {![llength $pins]} {
+        fail "no $engine_clock registers in $scope"
+        continue
+    }
+    report_spread $scope $pins
+}
 
-if {[llength $registers]} {
-    dict for {scope pins} $scopes {
-        if {![llength $pins]} {
-            fail "no core_clk registers in $scope"
-            continue
+# Latency of each lane's clock pin, taken at the input of the lane's first
+# clock cell
+foreach lane $lanes {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $lane/clk]] {
+        if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+            lappend loads $pin
         }
-        report_spread $scope $pins
     }
+    if {![llength $loads]} {
+        fail "no cell on $lane/clk"
+        continue
+    }
+    foreach pin $loads {
+        puts [format "CLOCK %-8s %-2s %-7s clock pin latency %6.1f .. %6.1f ps at %s" $mode $corner $lane \
+            [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_full_name $pin]]
+    }
+}
 
-    lassign [spread $registers] earliest latest late_skew early_skew
-    set skew [expr {max($late_skew, $early_skew)}]
-    puts [format "RESULT %-8s insertion %-2s %6.1f ps limit %s" $mode $corner $latest $insertion_limit]
-    puts [format "RESULT %-8s skew      %-2s %6.1f ps limit %s" $mode $corner $skew $skew_limit]
-    if {$latest > $insertion_limit} {
-        fail "core_clk insertion $latest ps over $insertion_limit ps in $mode at $corner"
-    }
-    if {$skew > $skew_limit} {
-        fail "core_clk skew $skew ps over $skew_limit ps in $mode at $corner"
-    }
+lassign [engine_figures] insertion skew
+puts [format "RESULT %-8s insertion %-2s %6.1f ps limit %s, clock network only" $mode $corner $insertion \
+    [expr {$engine_clock eq "core_clk" ? $insertion_limit : "none"}]]
+puts [format "RESULT %-8s skew      %-2s %6.1f ps limit %s, clock network only" $mode $corner $skew $skew_limit]
+if {$engine_clock eq "core_clk" && $insertion > $insertion_limit} {
+    fail "$engine_clock insertion $insertion ps over $insertion_limit ps in $mode at $corner"
+}
+if {$skew > $skew_limit} {
+    fail "$engine_clock skew $skew ps over $skew_limit ps in $mode at $corner"
+}
 
-    # The same arrivals without derates, for comparison only
-    set_timing_derate -early 1.0
-    set_timing_derate -late  1.0
-    lassign [spread $registers] earliest latest late_skew early_skew
-    puts [format "CLOCK %-8s %-2s without derates insertion %6.1f ps, skew %5.1f ps" $mode $corner $latest \
-        [expr {max($late_skew, $early_skew)}]]
-} elseif {$mode in $engine_modes} {
-    fail "core_clk reaches no register in $mode"
-} else {
-    puts [format "RESULT %-8s core_clk reaches no engine register in this mode" $mode]
+# The same arrivals without derates, for comparison only
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+lassign [engine_figures] bare_insertion bare_skew
+foreach pin $enable_pins {
+    unset_disable_timing -from [get_property $pin lib_pin_name] -to Y [get_property $pin instance]
+}
+lassign [engine_figures] bare_all_insertion bare_all_skew
+puts [format "CLOCK %-8s %-2s without derates insertion %6.1f ps, skew %5.1f ps, all arrivals %6.1f ps, %5.1f ps" \
+    $mode $corner $bare_insertion $bare_skew $bare_all_insertion $bare_all_skew]
+
+# The clock-only figures must not move when the enables arrive later: their
+# drivers are slowed twofold, and the figures are taken again with and
+# without the enable arcs.
+set drivers {}
+foreach pin $enable_pins {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+        if {[get_property $driver direction] eq "output" && ![get_property $driver is_hierarchical]} {
+            lappend drivers [get_property $driver instance]
+        }
+    }
+}
+foreach driver [lsort -unique $drivers] {
+    set_timing_derate -cell_delay -early 2.0 $driver
+    set_timing_derate -cell_delay -late  2.0 $driver
+}
+lassign [engine_figures] slow_all_insertion slow_all_skew
+foreach pin $enable_pins {
+    set_disable_timing -from [get_property $pin lib_pin_name] -to Y [get_property $pin instance]
+}
+lassign [engine_figures] slow_insertion slow_skew
+puts [format "CLOCK %-8s %-2s enable drivers slowed twofold: insertion %6.1f ps, skew %5.1f ps, all arrivals %6.1f ps, %5.1f ps" \
+    $mode $corner $slow_insertion $slow_skew $slow_all_insertion $slow_all_skew]
+if {abs($slow_insertion - $bare_insertion) > 0.05 || abs($slow_skew - $bare_skew) > 0.05} {
+    fail "clock-only figures move with the enable arrival in $mode at $corner"
 }
 
 finish
