@@ -632,27 +632,30 @@ and ``u_lane2`` (south-east) and ``u_lane3`` (north-east) in MY, so that every
 lane's port edge faces the spine. The PLL sits at the middle of the spine
 between the pairs, with its pins on its south side.
 
-The lane size was first estimated from the planned cell count, with an average
-cell area of 0.15 um2 for an ASAP7 mix with about one flop in five. The first
-synthesis of the lane at full size gave far fewer cells, and the outline was
-set from it. The table gives both.
+The lane outline was fixed at RTL freeze (section 19) from the frozen
+netlist. The core starts at 53% utilization of its cell and macro area, 660
+rows of 0.27 um high, and the width is rounded up to a whole step of
+0.432 um, where the sites and the M5 tracks meet. The floorplan script holds
+the resulting 57.456 x 178.2 um as constants, so a later synthesis or ECO
+moves neither the lane nor the top's channels and bumps. The table gives the
+derivation.
 
-.. table:: Lane size
+.. table:: Lane outline
 
-   ============================================  =============================  =======================
-   Item                                          Plan estimate                  First synthesis
-   ============================================  =============================  =======================
-   standard cells                                23,000 x 0.15 um2 = 3,450 um2  12,999 cells, 2,011 um2
-   dictionary SRAMs, 4 x 16.72 x 42.00 um        2,809 um2                      2,809 um2
-   context SRAMs, 2 x 8.36 x 33.60 um            562 um2                        562 um2
-   cell and macro area                           6,821 um2                      5,382 um2
-   core area at 53% utilization                  12,870 um2                     10,155 um2
-   height, 4 x 42.00 um SRAM column plus margin  178 um                         178.2 um, 165 rows
-   width, area over height, on the site grid     72 um                          57.456 um
-   ============================================  =============================  =======================
+   ============================================  ===========================
+   Item                                          Value
+   ============================================  ===========================
+   standard cells of the frozen netlist          2,053.6 um2
+   dictionary SRAMs, 4 x 16.72 x 42.00 um        2,809.0 um2
+   context SRAMs, 2 x 8.36 x 33.60 um            561.8 um2
+   cell and macro area                           5,424.4 um2
+   core area at 53% utilization                  10,234.7 um2
+   height, 660 rows of 0.27 um                   178.2 um
+   width, core area over height, 133 x 0.432 um  57.456 um
+   outline                                       10,238.7 um2
+   ============================================  ===========================
 
-The lane outline of 57.456 x 178.2 um is fixed from RTL freeze on (section
-19). Routing, the clock tree and repair raise the lane's utilization from 53%
+Routing, the clock tree and repair raise the lane's utilization from 53%
 at the floorplan to 57.9% when routed.
 
 The top outline follows from the lanes. The channel is 44 rows, the largest
@@ -705,7 +708,10 @@ The bumps of each core rail lie on a 50 um grid with 16 um pads, and the two
 rails' grids are offset by 25 um in x and about 31 um in y. Each bump sits on a
 crossing of its rail's M8 and M9 straps, and the M9 straps come in bundles of
 three under each pad, because M9 is thin and carries each bump's current 25 um
-along. The sign-off sources are on the M9 straps under each pad. The grid is
+along. The sign-off sources are on the M9 straps under each pad, seven points
+2.5 um apart on each strap. The grid stage writes their list, which the
+sign-off configuration includes, and the sign-off run compares the committed
+list with the one just built, so that a moved bump cannot leave it stale. The grid is
 centred on the PLL, so the ``VDD_PLL`` bump lies right above it. The table
 gives the bump map of the implemented grid.
 

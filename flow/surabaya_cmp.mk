@@ -122,7 +122,7 @@ $(TOP)/3_pins.odb: $(TOP_STAMPS)/3_pins
 	$(call layout_stage,flow/surabaya_cmp/pins.tcl,$(TOP)/logs/3_pins.log)
 $(TOP)/4_taps.odb: $(TOP_STAMPS)/4_taps
 	$(call layout_stage,flow/taps.tcl,$(TOP)/logs/4_taps.log)
-$(TOP)/5_pdn.odb $(TOP)/bumps.csv $(TOP)/sources.csv &: $(TOP_STAMPS)/5_pdn
+$(TOP)/5_pdn.odb $(TOP)/bumps.csv $(TOP)/sources.csv $(TOP)/surabaya_cmp_sources.toml &: $(TOP_STAMPS)/5_pdn
 	$(call layout_stage,flow/surabaya_cmp/pdn.tcl,$(TOP)/logs/5_pdn.log)
 $(TOP)/6_scan_swap.odb: $(TOP_STAMPS)/6_scan_swap
 	$(call layout_stage,flow/scan_swap.tcl,$(TOP)/logs/6_scan_swap.log)

@@ -18,13 +18,15 @@ source $platform/setRC.tcl
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# The lane starts at 53% utilization of its synthesized cells and macros, at a
-# height of 660 rows (178.2 um). The width is kept to whole steps of 0.432 um,
-# where the sites and the M5 tracks meet.
-set utilization 0.53
-set row_height  0.270
-set rows        660
-set width_step  0.432
+# The outline is fixed at RTL freeze, so that a later synthesis or ECO moves
+# neither the lane nor the top's channels and bumps.
+set width  57.456
+set height 178.200
+
+initialize_floorplan -die_area  [list 0 0 $width $height] \
+                     -core_area [list 0 0 $width $height] \
+                     -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -33,14 +35,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set height [expr {$rows * $row_height}]
-set width  [expr {ceil($area / $utilization / $height / $width_step) * $width_step}]
-
-initialize_floorplan -die_area  [list 0 0 $width $height] \
-                     -core_area [list 0 0 $width $height] \
-                     -site asap7sc7p5t
-source $platform/openRoad/make_tracks.tcl
-
-puts [format "lane outline %.3f x %.3f um for %.1f um2 of cells and macros" $width $height $area]
+puts [format "lane outline %.3f x %.3f um, %.1f um2 of cells and macros, utilization %.1f%%" \
+    $width $height $area [expr {100.0 * $area / $width / $height}]]
 
 write_stage 1_floorplan
