@@ -49,14 +49,10 @@ proc output_net {inst} {
     return $net
 }
 
-# The RTL ties scan_out low; the tie cell goes once no port or pin reads it.
-proc release_port {name} {
-    set port [[ord::get_db_block] findBTerm $name]
-    set net  [$port getNet]
-    if {$net eq "NULL"} {
-        return
-    }
-    $port disconnect
+# The RTL ties scan_out low through a tie cell and buffers. Once no port or
+# pin reads a net, its tie or buffer driver is removed, and so on back to the
+# tie cell, so that no dead cell stays in the layout.
+proc prune_net {net} {
     if {[llength [$net getBTerms]]} {
         return
     }
@@ -65,12 +61,33 @@ proc release_port {name} {
             return
         }
     }
+    set inputs {}
     foreach pin [$net getITerms] {
-        if {[string match TIE* [[[$pin getInst] getMaster] getName]]} {
-            odb::dbInst_destroy [$pin getInst]
+        set inst [$pin getInst]
+        if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+            continue
         }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend inputs [$input getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
     }
     odb::dbNet_destroy $net
+    foreach input $inputs {
+        prune_net $input
+    }
+}
+
+proc release_port {name} {
+    set port [[ord::get_db_block] findBTerm $name]
+    set net  [$port getNet]
+    if {$net eq "NULL"} {
+        return
+    }
+    $port disconnect
+    prune_net $net
 }
 
 set report [open $reports/scan_chains.txt w]
