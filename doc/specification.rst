@@ -26,18 +26,20 @@ with the records around it. The engine runs on the reference clock at bring-up
 and switches glitch-free to the PLL after lock.
 
 The design has two sign-off levels. The lane is hardened once and placed four
-times around the spine.
+times around the spine. The table gives the standard cells of each level as
+synthesized at the default width of 16 bypass bins, and section 1.1 gives
+them by unit and in the final layouts.
 
 .. table:: Levels
 
-   =====  ================  ================================================  =============
-   Level  Module            Contents                                          Planned cells
-   =====  ================  ================================================  =============
-   lane   ``cmp_lane``      token FIFO, hash, 4 dictionary SRAMs, binarizer,  23,000
+   =====  ================  ================================================  ==========
+   Level  Module            Contents                                          Cells
+   =====  ================  ================================================  ==========
+   lane   ``cmp_lane``      token FIFO, hash, 4 dictionary SRAMs, binarizer,  12,999
                             coder, 2 context SRAMs, packer, output FIFO
-   top    ``surabaya_cmp``  parser, steering, spine transport, merger,        16,000 own
+   top    ``surabaya_cmp``  parser, steering, spine transport, merger,        17,191 own
                             clock and reset control, PLL, four lanes
-   =====  ================  ================================================  =============
+   =====  ================  ================================================  ==========
 
 A lane codes one context bin, or ``BYPASS_BINS`` bypass bins, per cycle. A hit
 costs 9 coder cycles and a miss costs 1 + 64 / ``BYPASS_BINS`` cycles, which is
@@ -53,11 +55,17 @@ wherever fields miss.
    ``BYPASS_BINS``  16       4 8 16  bypass bins per coder cycle, miss cost only
    ===============  =======  ======  ==============================================
 
-The width was set to 16 after trial synthesis at all three legal values,
-because it brought the lane nearest its planned size (run 001 of the run
-records). The code does not depend on ``BYPASS_BINS``, because a group of k bypass bins
+The width was set to 16 after trial synthesis at all three legal values (run
+001 of the run records). All three met the clock in the synthesis estimate,
+and 16 gives the shortest miss for 5 to 7% more cells than the narrower
+widths. The code does not depend on ``BYPASS_BINS``, because a group of k bypass bins
 gives the same low and range as k single bypass bins. Only the cycle count of
 a miss changes, so the test cases hold for every legal width.
+
+1.1 Cell Budget
+---------------
+
+.. include:: cell_budget.rst
 
 2 Record Format
 ===============
@@ -645,7 +653,7 @@ derivation.
    ============================================  ===========================
    Item                                          Value
    ============================================  ===========================
-   standard cells of the frozen netlist          2,053.6 um2
+   12,999 standard cells of the frozen netlist   2,053.6 um2
    dictionary SRAMs, 4 x 16.72 x 42.00 um        2,809.0 um2
    context SRAMs, 2 x 8.36 x 33.60 um            561.8 um2
    cell and macro area                           5,424.4 um2
@@ -691,6 +699,71 @@ its comparator beside its pins. The two context SRAMs stand side by side near
 the middle, pins facing the coder. The token input registers and FIFO lie along
 the south half of the east edge, and the packer, output FIFO and output
 registers along its north half. Lanes route on M1 to M6 and the top adds M7.
+
+The two pictures below show where each unit's cells are placed, in the top
+after detail placement and in the lane as routed. Wires, the power grid, taps,
+tie cells, decaps and filler cells are hidden, and every macro is drawn as a
+labelled outline. A cell whose instance name begins with a unit's instance name
+belongs to that unit, and every other standard cell belongs to the unit that
+owns most of the nearest unit cells in its fan-out, counted in cells through
+data pins only. Clock, scan-in and scan-enable pins are not followed, and a tie
+goes to the unit listed first in the figure's table. Cells whose outputs reach
+no unit cell in this way are drawn pale pink. Both pictures are made by
+``make pictures``.
+
+.. figure:: images/surabaya_cmp_units.png
+   :alt: Placed top with the spine's cells coloured by unit
+
+   Placed top coloured by unit. The four lanes are the labelled outlines, and
+   the PLL's outline lies inside the dark orange rectangle of its halo.
+
+   The colours of the top are given in the table.
+
+   .. table:: Colours of the top
+
+      ===========  ==================================================================
+      Colour       Cells
+      ===========  ==================================================================
+      yellow       ingress (``u_ingress``) and parser (``u_parser``)
+      cyan         steering (``u_steering``)
+      red          token transport (``u_token_transport``) and word transport
+                   (``u_word_transport``)
+      green        merger (``u_merger``) and egress (``u_egress``)
+      magenta      clock control (``u_clock_control``) and reset control
+                   (``u_reset_control``)
+      pale pink    no unit, such as the scan-enable tree, the port buffers and the
+                   buffers on nets into the lanes and the PLL
+      dark orange  PLL halo of 5 um, a placement blockage, over the PLL (``u_pll``)
+      ===========  ==================================================================
+
+The lane was synthesized flat, so only its registers and SRAMs carry a unit
+name and the fan-out rule places its logic. By that rule the dictionary
+comparators, whose hit bits are first registered in the binarizer's entry
+queue, take the binarizer's colour.
+
+.. figure:: images/cmp_lane_units.png
+   :alt: Routed lane with its cells coloured by unit
+
+   Routed lane coloured by unit, drawn in R0 with its port edge to the east. The
+   dictionary SRAMs ``g_dict[0]`` to ``g_dict[3]`` form the west column and the
+   context SRAMs ``g_ctx[0]`` and ``g_ctx[1]`` stand near the middle.
+
+   The colours of the lane are given in the table.
+
+   .. table:: Colours of the lane
+
+      ===========  ==================================================================
+      Colour       Cells
+      ===========  ==================================================================
+      yellow       token queue (``u_tokens``)
+      cyan         lookup (``u_lookup``)
+      magenta      binarizer (``u_binarizer``)
+      green        coder (``u_coder``)
+      red          packer (``u_packer``)
+      orange       output queue (``u_output``)
+      pale pink    no unit, such as the clock tree, the scan-enable tree, the hold
+                   buffers on the scan chains and the port buffers
+      ===========  ==================================================================
 
 15 Power
 ========
