@@ -184,6 +184,63 @@ behind the write sees the new entry and a lookup ahead of it sees the old one.
 A context write passes the binarizer, takes one coder bin slot and writes its
 whole word in C3, in order with the bins around it.
 
+4.1 SRAM Accesses
+-----------------
+
+Each lane holds four dictionary SRAMs, one for each column slot, and the two
+context SRAMs of section 6. Every SRAM access serves exactly one token or one
+context bin, and the following table lists every access that exists. The
+dictionary accesses are made in the lookup stage of the lane front end, which
+follows the hash stage, in token order for each SRAM. The context accesses are
+made in the coder stages of section 17.1, in bin order.
+
+.. table:: SRAM accesses
+
+   =================================  ======================  ==============================  ============================  =================================
+   Request                            SRAM                    Access                          Address                       Stage
+   =================================  ======================  ==============================  ============================  =================================
+   field token of slot s              dictionary SRAM s       one read                        field hash of section 5       front end, lookup
+   dictionary write token of slot s   dictionary SRAM s       one write of ``tok_data``       ``tok_addr``                  front end, lookup
+   context bin of a field of slot s   context SRAM            one read, then one write with   word of section 6             read in C1 (address in C0),
+   (the flag bin, and the 8 address   ``slot[1]``             the mask of the bin's byte                                    write in C3
+   bins of a hit)
+   context write token                context SRAM            one write of the whole word     word ``tok_addr[6:0]``        C3
+                                      ``tok_addr[7]``
+   seed write, flush, bypass bins     none                    none                            none                          none
+   =================================  ======================  ==============================  ============================  =================================
+
+An SRAM enable is asserted only in a cycle with an access of this table that
+the SRAM serves, and a dictionary SRAM's write enable only together with its
+chip enable. Every SRAM is therefore idle while the lane waits for tokens or
+output credits and while the coder codes bypass bins. An idle access costs
+power and can disturb a write, so it is a fault even where no output
+changes. The following table gives the enables at the macro pins.
+
+.. table:: SRAM enables
+
+   ======================  =================  ===========================================
+   Macro                   Enable pins        Access
+   ======================  =================  ===========================================
+   ``fakeram_256x64``      ``ce_in``          read with ``ce_in`` alone,
+                           ``we_in``          write with ``ce_in`` and ``we_in``
+   ``fakeregfile_128x64``  ``ren_in``         read with ``ren_in``,
+                           ``wen_in``         write with ``wen_in`` and ``wmask_in``
+   ======================  =================  ===========================================
+
+A reset drops every request in flight. After the second core edge that samples
+``rst_n`` low at the lane, no SRAM enable is asserted until the first token
+after the release. The cycle of an access inside the front end is not fixed by this
+rule, and the front end's latency is the one of section 13.
+
+Both testbenches check this rule in every run at the macro pins. The lane
+testbench builds each SRAM's list of requests from the tokens it sends, and
+the top-level testbench builds it from the south beats with the parser rules
+of sections 2 and 3. The hit flag of each field follows from the dictionary
+writes seen at the pins before its lookup. An enable without a waiting
+request, an access to another address or with another mask, and a request
+left unserved at the end of a run each fail the run. The top-level testbench
+does not judge accesses while a reset acts.
+
 5 Hash
 ======
 
