@@ -26,18 +26,20 @@ with the records around it. The engine runs on the reference clock at bring-up
 and switches glitch-free to the PLL after lock.
 
 The design has two sign-off levels. The lane is hardened once and placed four
-times around the spine.
+times around the spine. The table gives the standard cells of each level as
+synthesized at the default width of 16 bypass bins, and section 1.1 gives
+them by unit and in the final layouts.
 
 .. table:: Levels
 
-   =====  ================  ================================================  =============
-   Level  Module            Contents                                          Planned cells
-   =====  ================  ================================================  =============
-   lane   ``cmp_lane``      token FIFO, hash, 4 dictionary SRAMs, binarizer,  23,000
+   =====  ================  ================================================  ==========
+   Level  Module            Contents                                          Cells
+   =====  ================  ================================================  ==========
+   lane   ``cmp_lane``      token FIFO, hash, 4 dictionary SRAMs, binarizer,  12,999
                             coder, 2 context SRAMs, packer, output FIFO
-   top    ``surabaya_cmp``  parser, steering, spine transport, merger,        16,000 own
+   top    ``surabaya_cmp``  parser, steering, spine transport, merger,        17,191 own
                             clock and reset control, PLL, four lanes
-   =====  ================  ================================================  =============
+   =====  ================  ================================================  ==========
 
 A lane codes one context bin, or ``BYPASS_BINS`` bypass bins, per cycle. A hit
 costs 9 coder cycles and a miss costs 1 + 64 / ``BYPASS_BINS`` cycles, which is
@@ -53,11 +55,17 @@ wherever fields miss.
    ``BYPASS_BINS``  16       4 8 16  bypass bins per coder cycle, miss cost only
    ===============  =======  ======  ==============================================
 
-The width was set to 16 after trial synthesis at all three legal values,
-because it brought the lane nearest its planned size (run 001 of the run
-records). The code does not depend on ``BYPASS_BINS``, because a group of k bypass bins
+The width was set to 16 after trial synthesis at all three legal values (run
+001 of the run records). All three met the clock in the synthesis estimate,
+and 16 gives the shortest miss for 5 to 7% more cells than the narrower
+widths. The code does not depend on ``BYPASS_BINS``, because a group of k bypass bins
 gives the same low and range as k single bypass bins. Only the cycle count of
 a miss changes, so the test cases hold for every legal width.
+
+1.1 Cell Budget
+---------------
+
+.. include:: cell_budget.rst
 
 2 Record Format
 ===============
@@ -175,6 +183,63 @@ Seed and dictionary writes act in the lane front end in token order. A lookup
 behind the write sees the new entry and a lookup ahead of it sees the old one.
 A context write passes the binarizer, takes one coder bin slot and writes its
 whole word in C3, in order with the bins around it.
+
+4.1 SRAM Accesses
+-----------------
+
+Each lane holds four dictionary SRAMs, one for each column slot, and the two
+context SRAMs of section 6. Every SRAM access serves exactly one token or one
+context bin, and the following table lists every access that exists. The
+dictionary accesses are made in the lookup stage of the lane front end, which
+follows the hash stage, in token order for each SRAM. The context accesses are
+made in the coder stages of section 17.1, in bin order.
+
+.. table:: SRAM accesses
+
+   =================================  ======================  ==============================  ============================  =================================
+   Request                            SRAM                    Access                          Address                       Stage
+   =================================  ======================  ==============================  ============================  =================================
+   field token of slot s              dictionary SRAM s       one read                        field hash of section 5       front end, lookup
+   dictionary write token of slot s   dictionary SRAM s       one write of ``tok_data``       ``tok_addr``                  front end, lookup
+   context bin of a field of slot s   context SRAM            one read, then one write with   word of section 6             read in C1 (address in C0),
+   (the flag bin, and the 8 address   ``slot[1]``             the mask of the bin's byte                                    write in C3
+   bins of a hit)
+   context write token                context SRAM            one write of the whole word     word ``tok_addr[6:0]``        C3
+                                      ``tok_addr[7]``
+   seed write, flush, bypass bins     none                    none                            none                          none
+   =================================  ======================  ==============================  ============================  =================================
+
+An SRAM enable is asserted only in a cycle with an access of this table that
+the SRAM serves, and a dictionary SRAM's write enable only together with its
+chip enable. Every SRAM is therefore idle while the lane waits for tokens or
+output credits and while the coder codes bypass bins. An idle access costs
+power and can disturb a write, so it is a fault even where no output
+changes. The following table gives the enables at the macro pins.
+
+.. table:: SRAM enables
+
+   ======================  =================  ===========================================
+   Macro                   Enable pins        Access
+   ======================  =================  ===========================================
+   ``fakeram_256x64``      ``ce_in``          read with ``ce_in`` alone,
+                           ``we_in``          write with ``ce_in`` and ``we_in``
+   ``fakeregfile_128x64``  ``ren_in``         read with ``ren_in``,
+                           ``wen_in``         write with ``wen_in`` and ``wmask_in``
+   ======================  =================  ===========================================
+
+A reset drops every request in flight. After the second core edge that samples
+``rst_n`` low at the lane, no SRAM enable is asserted until the first token
+after the release. The cycle of an access inside the front end is not fixed by this
+rule, and the front end's latency is the one of section 13.
+
+Both testbenches check this rule in every run at the macro pins. The lane
+testbench builds each SRAM's list of requests from the tokens it sends, and
+the top-level testbench builds it from the south beats with the parser rules
+of sections 2 and 3. The hit flag of each field follows from the dictionary
+writes seen at the pins before its lookup. An enable without a waiting
+request, an access to another address or with another mask, and a request
+left unserved at the end of a run each fail the run. The top-level testbench
+does not judge accesses while a reset acts.
 
 5 Hash
 ======
@@ -632,27 +697,30 @@ and ``u_lane2`` (south-east) and ``u_lane3`` (north-east) in MY, so that every
 lane's port edge faces the spine. The PLL sits at the middle of the spine
 between the pairs, with its pins on its south side.
 
-The lane size was first estimated from the planned cell count, with an average
-cell area of 0.15 um2 for an ASAP7 mix with about one flop in five. The first
-synthesis of the lane at full size gave far fewer cells, and the outline was
-set from it. The table gives both.
+The lane outline was fixed at RTL freeze (section 19) from the frozen
+netlist. The core starts at 53% utilization of its cell and macro area, 660
+rows of 0.27 um high, and the width is rounded up to a whole step of
+0.432 um, where the sites and the M5 tracks meet. The floorplan script holds
+the resulting 57.456 x 178.2 um as constants, so a later synthesis or ECO
+moves neither the lane nor the top's channels and bumps. The table gives the
+derivation.
 
-.. table:: Lane size
+.. table:: Lane outline
 
-   ============================================  =============================  =======================
-   Item                                          Plan estimate                  First synthesis
-   ============================================  =============================  =======================
-   standard cells                                23,000 x 0.15 um2 = 3,450 um2  12,999 cells, 2,011 um2
-   dictionary SRAMs, 4 x 16.72 x 42.00 um        2,809 um2                      2,809 um2
-   context SRAMs, 2 x 8.36 x 33.60 um            562 um2                        562 um2
-   cell and macro area                           6,821 um2                      5,382 um2
-   core area at 53% utilization                  12,870 um2                     10,155 um2
-   height, 4 x 42.00 um SRAM column plus margin  178 um                         178.2 um, 165 rows
-   width, area over height, on the site grid     72 um                          57.456 um
-   ============================================  =============================  =======================
+   ============================================  ===========================
+   Item                                          Value
+   ============================================  ===========================
+   12,999 standard cells of the frozen netlist   2,053.6 um2
+   dictionary SRAMs, 4 x 16.72 x 42.00 um        2,809.0 um2
+   context SRAMs, 2 x 8.36 x 33.60 um            561.8 um2
+   cell and macro area                           5,424.4 um2
+   core area at 53% utilization                  10,234.7 um2
+   height, 660 rows of 0.27 um                   178.2 um
+   width, core area over height, 133 x 0.432 um  57.456 um
+   outline                                       10,238.7 um2
+   ============================================  ===========================
 
-The lane outline of 57.456 x 178.2 um is fixed from RTL freeze on (section
-19). Routing, the clock tree and repair raise the lane's utilization from 53%
+Routing, the clock tree and repair raise the lane's utilization from 53%
 at the floorplan to 57.9% when routed.
 
 The top outline follows from the lanes. The channel is 44 rows, the largest
@@ -689,6 +757,71 @@ the middle, pins facing the coder. The token input registers and FIFO lie along
 the south half of the east edge, and the packer, output FIFO and output
 registers along its north half. Lanes route on M1 to M6 and the top adds M7.
 
+The two pictures below show where each unit's cells are placed, in the top
+after detail placement and in the lane as routed. Wires, the power grid, taps,
+tie cells, decaps and filler cells are hidden, and every macro is drawn as a
+labelled outline. A cell whose instance name begins with a unit's instance name
+belongs to that unit, and every other standard cell belongs to the unit that
+owns most of the nearest unit cells in its fan-out, counted in cells through
+data pins only. Clock, scan-in and scan-enable pins are not followed, and a tie
+goes to the unit listed first in the figure's table. Cells whose outputs reach
+no unit cell in this way are drawn pale pink. Both pictures are made by
+``make pictures``.
+
+.. figure:: images/surabaya_cmp_units.png
+   :alt: Placed top with the spine's cells coloured by unit
+
+   Placed top coloured by unit. The four lanes are the labelled outlines, and
+   the PLL's outline lies inside the dark orange rectangle of its halo.
+
+   The colours of the top are given in the table.
+
+   .. table:: Colours of the top
+
+      ===========  ==================================================================
+      Colour       Cells
+      ===========  ==================================================================
+      yellow       ingress (``u_ingress``) and parser (``u_parser``)
+      cyan         steering (``u_steering``)
+      red          token transport (``u_token_transport``) and word transport
+                   (``u_word_transport``)
+      green        merger (``u_merger``) and egress (``u_egress``)
+      magenta      clock control (``u_clock_control``) and reset control
+                   (``u_reset_control``)
+      pale pink    no unit, such as the scan-enable tree, the port buffers and the
+                   buffers on nets into the lanes and the PLL
+      dark orange  PLL halo of 5 um, a placement blockage, over the PLL (``u_pll``)
+      ===========  ==================================================================
+
+The lane was synthesized flat, so only its registers and SRAMs carry a unit
+name and the fan-out rule places its logic. By that rule the dictionary
+comparators, whose hit bits are first registered in the binarizer's entry
+queue, take the binarizer's colour.
+
+.. figure:: images/cmp_lane_units.png
+   :alt: Routed lane with its cells coloured by unit
+
+   Routed lane coloured by unit, drawn in R0 with its port edge to the east. The
+   dictionary SRAMs ``g_dict[0]`` to ``g_dict[3]`` form the west column and the
+   context SRAMs ``g_ctx[0]`` and ``g_ctx[1]`` stand near the middle.
+
+   The colours of the lane are given in the table.
+
+   .. table:: Colours of the lane
+
+      ===========  ==================================================================
+      Colour       Cells
+      ===========  ==================================================================
+      yellow       token queue (``u_tokens``)
+      cyan         lookup (``u_lookup``)
+      magenta      binarizer (``u_binarizer``)
+      green        coder (``u_coder``)
+      red          packer (``u_packer``)
+      orange       output queue (``u_output``)
+      pale pink    no unit, such as the clock tree, the scan-enable tree, the hold
+                   buffers on the scan chains and the port buffers
+      ===========  ==================================================================
+
 15 Power
 ========
 
@@ -705,7 +838,10 @@ The bumps of each core rail lie on a 50 um grid with 16 um pads, and the two
 rails' grids are offset by 25 um in x and about 31 um in y. Each bump sits on a
 crossing of its rail's M8 and M9 straps, and the M9 straps come in bundles of
 three under each pad, because M9 is thin and carries each bump's current 25 um
-along. The sign-off sources are on the M9 straps under each pad. The grid is
+along. The sign-off sources are on the M9 straps under each pad, seven points
+2.5 um apart on each strap. The grid stage writes their list, which the
+sign-off configuration includes, and the sign-off run compares the committed
+list with the one just built, so that a moved bump cannot leave it stale. The grid is
 centred on the PLL, so the ``VDD_PLL`` bump lies right above it. The table
 gives the bump map of the implemented grid.
 
