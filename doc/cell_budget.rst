@@ -25,7 +25,7 @@ them, and the 8 enable gates of the SRAM wrappers.
    output FIFO             u_output, u_output.u_fifo           601  1,401   2,002
    lane module             own cells                             1    237     238
    synthesized                                               3,422  9,577  12,999
-   scan                    added in layout                       0    324     324
+   scan                    added in layout                       0    273     273
    ======================  ================================  =====  =====  ======
 
 Every one of the 3,422 flops is swapped for a scan flop in layout, one for
@@ -36,7 +36,7 @@ them after detailed placement). The lane module's own 238 cells are its reset
 register, the tie-off of the scan outputs and logic that synthesis left
 between the units.
 
-The top is synthesized with its modules kept, and its netlist holds 17,191
+The top is synthesized with its modules kept, and its netlist holds 17,681
 standard cells of its own, 3,787 of them flops, beside the four lanes and the
 PLL.
 
@@ -45,23 +45,23 @@ PLL.
    ===============  =================  =====  ======  ======
    Unit             Instances          Flops   Logic   Cells
    ===============  =================  =====  ======  ======
-   ingress          u_ingress            392     524     916
-   parser           u_parser             220     409     629
-   steering         u_steering           404   4,063   4,467
-   token transport  u_token_transport    164      20     184
+   ingress          u_ingress            392     555     947
+   parser           u_parser             220     397     617
+   steering         u_steering           404   4,077   4,481
+   token transport  u_token_transport    164      17     181
    word transport   u_word_transport     134       4     138
-   merger           u_merger           2,146   3,940   6,086
-   egress           u_egress             301   2,504   2,805
-   clock control    u_clock_control       18      34      52
+   merger           u_merger           2,146   4,244   6,390
+   egress           u_egress             301   2,592   2,893
+   clock control    u_clock_control       18      36      54
    reset control    u_reset_control        8       9      17
-   top module       own cells              0   1,897   1,897
-   synthesized                         3,787  13,404  17,191
-   scan             added in layout        0   3,683   3,683
+   top module       own cells              0   1,963   1,963
+   synthesized                         3,787  13,894  17,681
+   scan             added in layout        0   3,581   3,581
    ===============  =================  =====  ======  ======
 
-The top module's own 1,897 cells include 1,283 inverters. The chains take
+The top module's own 1,963 cells include 1,306 inverters. The chains take
 3,763 of the top's flops, since the synchronizers and the clock controller
-stay off them. Of the top's scan buffers, 3,176 were added after detailed
+stay off them. Of the top's scan buffers, 3,097 were added after detailed
 placement by the repair of the clock tree and routing stages, which also
 repairs hold.
 
@@ -76,20 +76,20 @@ the macros are left out.
    Kind                    Lane placed  Lane final  Top placed  Top final
    ======================  ===========  ==========  ==========  =========
    flops from synthesis          3,422       3,422       3,787      3,787
-   logic from synthesis          9,577       9,577      13,404     13,404
-   removed by repair               -15         -21        -153       -153
-   port buffers                    150         150         322        322
-   scan                            209         324         507      3,683
-   repair at placement             565         496       3,709      3,650
+   logic from synthesis          9,577       9,577      13,894     13,894
+   removed by repair               -20         -24        -111       -630
+   port buffers                    150         150         322        321
+   scan                            209         273         484      3,581
+   repair at placement             565         473       3,537      3,096
    tie cells                         0           0           9          9
-   clock tree                        0          91           0        145
-   repair after placement            0         869           0      2,490
-   total                        13,908      14,908      21,585     27,337
+   clock tree                        0          91           0        225
+   repair after placement            0         901           0      2,214
+   total                        13,903      14,863      21,922     26,497
    ======================  ===========  ==========  ==========  =========
 
-The final lane also holds 2,055 tap cells, 25,797 filler and decap cells and 6
-macros, and the final top 4,311 tap cells, 81,741 filler and decap cells and 5
+The final lane also holds 2,055 tap cells, 25,804 filler and decap cells and 6
+macros, and the final top 4,311 tap cells, 81,019 filler and decap cells and 5
 macros.
 
-The whole block holds 4 x 14,908 + 27,337 = 86,969 standard cells in its final
-layouts, and 4 x 13,908 + 21,585 = 77,217 after detailed placement.
+The whole block holds 4 x 14,863 + 26,497 = 85,949 standard cells in its final
+layouts, and 4 x 13,903 + 21,922 = 77,534 after detailed placement.

@@ -37,7 +37,7 @@ them by unit and in the final layouts.
    =====  ================  ================================================  ==========
    lane   ``cmp_lane``      token FIFO, hash, 4 dictionary SRAMs, binarizer,  12,999
                             coder, 2 context SRAMs, packer, output FIFO
-   top    ``surabaya_cmp``  parser, steering, spine transport, merger,        17,191 own
+   top    ``surabaya_cmp``  parser, steering, spine transport, merger,        17,681 own
                             clock and reset control, PLL, four lanes
    =====  ================  ================================================  ==========
 
