@@ -26,7 +26,10 @@ R9 sign-off      98757ee  top    SIGNOFF PASS         +47.2 ps          0       
 flat timing      98757ee  both   flat, FAIL           +39.3 ps          0             +0.9 ps        none      none    none            004
 lane feeds       88b5f4b  top    SIGNOFF PASS         +43.9 ps          0             +12.4 ps       0         0       3,695 cells     005
 flat timing      88b5f4b  both   flat, PASS           +39.3 ps          0             +6.2 ps        none      none    none            005
-make signoff     f92249c  both   SIGNOFF PASS, both   +39.3 ps          0             +6.2 ps        0         0       as run 005      006
+make signoff     f92249c  both   SIGNOFF PASS, both   +32.9 ps flat     0             +10.1 ps flat  0         0       as run 005      006
+extraction       6e79ecb  both   flat, both sets      +32.9, +39.3 ps   0             not compared   none      none    none            007
+record           d29761b  lane   SIGNOFF PASS         +42.8 ps          0             +13.1 ps       0         0       2,494           none
+record           d29761b  top    SIGNOFF PASS         +78.7 ps          0             +6.0 ps        0         0       3,599           none
 ===============  =======  =====  ===================  ================  ============  =============  ========  ======  ==============  ======
 
 The sign-off command's own figures of the last passing runs stand in
