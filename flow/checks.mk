@@ -41,8 +41,11 @@ checks: check-floorplan check-floorplan-selftest check-scan check-scan-selftest 
 
 signoff-function: signoff-function-cmp_lane signoff-function-surabaya_cmp
 
+# A run empties its output folder, so these partial runs keep off the whole
+# runs' reports in build/signoff, which the top's power stage reads.
 signoff-function-%:
-	@$(call timed,signoff function $*,signoff run signoff/$*.toml --only lock$(,)design$(,)bench$(,)coverage$(,)mutants)
+	@$(call timed,signoff function $*,signoff run signoff/$*.toml --only lock$(,)design$(,)bench$(,)coverage$(,)mutants \
+	  --out $(CHECKS)/signoff/$*)
 
 # ------------------------------------------------------------------------------
 # Early sign-off on the placed DEF of each level
