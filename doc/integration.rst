@@ -11,27 +11,28 @@ surabaya-cmp Integration Notes
 
 surabaya-cmp is handed over as one hard block with four hardened lanes and the
 PLL in place. ``make handoff`` builds every view from a clean checkout into
-``build/handoff/``. The table lists the views.
+``build/handoff/``. The table lists the views and the check that each one
+passed in the release run.
 
 .. table:: Hand-off views
 
-   ============================  =====================================================
-   View                          Contents
-   ============================  =====================================================
-   ``surabaya_cmp.gds``          top layout, lanes merged, PLL abstract in place
-   ``surabaya_cmp.v``            routed top netlist, lanes and PLL as instances
-   ``surabaya_cmp.spef``         top parasitics, one set, since the kit has one RC set
-   ``surabaya_cmp_<mode>.sdc``   top constraints of the func, bringup and shift modes
-   ``cmp_lane.gds``              lane layout
-   ``cmp_lane.lef``              lane abstract, pins on the spine-facing edge
-   ``cmp_lane_<corner>.lib``     lane timing model at slow, typical and fast
-   ``cmp_lane.v``                routed lane netlist
-   ``cmp_lane.spef``             lane parasitics, one set
-   ``cmp_lane_<mode>.sdc``       lane constraints of each mode with the lane budgets
-   ``cmp_pll.lef``               PLL abstract written by the project
-   ``cmp_pll_<corner>.lib``      PLL timing and power view at SS, TT and FF
-   ``flat_timing.rpt``           flat timing of both levels on exactly these files
-   ============================  =====================================================
+   ============================  ======================================================  ==========================================================
+   View                          Contents                                                Checked by
+   ============================  ======================================================  ==========================================================
+   ``surabaya_cmp.gds``          top layout, lanes merged, PLL abstract in place         top sign-off, DRC and LVS of this file
+   ``surabaya_cmp.v``            routed top netlist, lanes and PLL as instances          flat timing, every instance linked
+   ``surabaya_cmp.spef``         top parasitics, one set, since the kit has one RC set   flat timing, every loaded net annotated
+   ``surabaya_cmp_<mode>.sdc``   top constraints of the func, bringup and shift modes    read alone in the folder, flat timing of each mode
+   ``cmp_lane.gds``              lane layout                                             lane sign-off DRC and LVS, and the top's on the merged GDS
+   ``cmp_lane.lef``              lane abstract, pins on the spine-facing edge            top sign-off macro and LVS checks, floorplan check
+   ``cmp_lane_<corner>.lib``     lane timing model at slow, typical and fast             top sign-off timing and corners checks
+   ``cmp_lane.v``                routed lane netlist                                     flat timing, linked in all four lanes
+   ``cmp_lane.spef``             lane parasitics, one set                                flat timing, read at each lane instance
+   ``cmp_lane_<mode>.sdc``       lane constraints of each mode with the lane budgets     read alone in the folder
+   ``cmp_pll.lef``               PLL abstract written by the project                     top sign-off macro check, routed-top check
+   ``cmp_pll_<corner>.lib``      PLL timing and power view at SS, TT and FF              top sign-off timing and power, flat timing
+   ``flat_timing.rpt``           flat timing of both levels on exactly these files       written by the flat timing run itself
+   ============================  ======================================================  ==========================================================
 
 The netlists are those of the parasitics, so every net of the SPEF has its
 instances. Fill, decap and tap cells have no timing view and are left out of
@@ -52,10 +53,11 @@ the SRAMs by 10% either way because their Liberty is typical only, and a flat
 session of the top must apply the same derate, since the top's constraints
 name no SRAM. Figures that rest on these views are estimates.
 
-The project's extraction gives about 8% more wire capacitance than the
-sign-off extraction. On these files the worst setup slack at SS is +32.9 ps,
-against +39.3 ps with the sign-off parasitics, so figures taken from the
-hand-off err on the safe side.
+The project's extraction counts the M1 and M2 supply rails beside M2 wires
+and gives about 8% more wire capacitance than the sign-off extraction, so
+figures taken from the hand-off err on the safe side. On these files the
+worst setup slack at SS is +34.4 ps. On the layouts of the previous build the
+two sets gave +32.9 and +39.3 ps on the same worst path.
 
 2 Outline and Pins
 ==================
@@ -111,7 +113,7 @@ skew the larger of the spreads of late and of early arrivals. The PLL enable
 flop's data arrival passes the switch's AND (pin B2 of
 ``u_clock_control.u_switch.u_combine``) and reaches every register, but it is
 no clock edge, so its arcs are cut for these figures. Where it is counted, the
-latest arrival reads 574.5 ps at SS. In bringup and shift the engine's clock
+latest arrival reads 565.0 ps at SS. In bringup and shift the engine's clock
 comes from a port, and the figures count from that port. The table gives the
 insertion and skew of each mode.
 
@@ -120,9 +122,9 @@ insertion and skew of each mode.
    =======  ==================  ============  ============  =======  =======
    Mode     Source              Insertion SS  Insertion FF  Skew SS  Skew FF
    =======  ==================  ============  ============  =======  =======
-   func     ``u_pll/clk_out``   448.0 ps      250.3 ps      41.3 ps  34.7 ps
-   bringup  ``ref_clk`` port    582.6 ps      325.4 ps      41.3 ps  34.7 ps
-   shift    ``scan_clk`` port   563.8 ps      301.9 ps      41.3 ps  34.7 ps
+   func     ``u_pll/clk_out``   437.3 ps      245.5 ps      41.6 ps  33.6 ps
+   bringup  ``ref_clk`` port    571.9 ps      321.0 ps      41.6 ps  33.6 ps
+   shift    ``scan_clk`` port   561.9 ps      300.6 ps      41.6 ps  33.6 ps
    =======  ==================  ============  ============  =======  =======
 
 Each lane's clock pin is reached from ``u_pll/clk_out`` at the times below,
@@ -134,10 +136,10 @@ the rest of the insertion.
    ===========  ========  ========  ========  ========
    Lane         SS early  SS late   FF early  FF late
    ===========  ========  ========  ========  ========
-   ``u_lane0``  203.8 ps  243.1 ps  107.5 ps  126.3 ps
-   ``u_lane1``  221.3 ps  262.6 ps  118.9 ps  139.1 ps
-   ``u_lane2``  205.6 ps  245.2 ps  108.9 ps  127.9 ps
-   ``u_lane3``  223.3 ps  264.9 ps  120.7 ps  141.4 ps
+   ``u_lane0``  195.8 ps  232.0 ps  103.9 ps  121.4 ps
+   ``u_lane1``  213.6 ps  251.8 ps  115.6 ps  134.7 ps
+   ``u_lane2``  198.9 ps  235.5 ps  106.0 ps  123.8 ps
+   ``u_lane3``  215.4 ps  253.8 ps  117.2 ps  136.6 ps
    ===========  ========  ========  ========  ========
 
 5 Timing Budgets
