@@ -266,10 +266,12 @@ flat-timing: handoff-views
 	cp $(FLAT)/timing/summary.txt $(FLAT_INPUTS)/flat_timing.rpt; \
 	exit $$failed
 
-# Four bad inputs: u_lane2's parasitics named as a file that does not exist,
+# Five bad inputs: u_lane2's parasitics named as a file that does not exist,
 # read at an instance that does not exist, or cut short by their first net,
-# and the SRAMs' timing views left out. The session must fail on each,
-# naming the fault.
+# the SRAMs' timing views left out, and a session that keeps the clock muxes'
+# enable arcs, so that its clock-only figures follow the enable. The session
+# must fail on each, naming the fault. The last case runs last, since it
+# leaves its variable set.
 FLAT_BROKEN           = $(FLAT)/selftest
 
 flat-timing-selftest: handoff-views
@@ -279,7 +281,7 @@ flat-timing-selftest: handoff-views
 	    $(FLAT_INPUTS)/cmp_lane.spef > $(FLAT_BROKEN)/cut.spef
 	@good="$(FLAT_INPUTS)/cmp_lane.spef"; \
 	for fault in "absent:FAIL missing input" "path:not read at u_lane9" "cut:missing from their level's SPEF" \
-	             "unlinked:FAIL unlinked instances"; do \
+	             "unlinked:FAIL unlinked instances" "arcs:FAIL clock-only figures move"; do \
 	  case=$${fault%%:*}; expected=$${fault#*:}; libs="$(call flat_macro_libs,ss)"; \
 	  spefs="u_lane0 $$good u_lane1 $$good u_lane2 $$good u_lane3 $$good"; \
 	  case $$case in \
@@ -288,6 +290,7 @@ flat-timing-selftest: handoff-views
 	    cut) spefs="u_lane0 $$good u_lane1 $$good u_lane2 $(FLAT_BROKEN)/cut.spef u_lane3 $$good";; \
 	    unlinked) libs="$(FLAT_INPUTS)/cmp_pll_ss.lib";; \
 	  esac; \
+	  if [ $$case = arcs ]; then export FLAT_KEEP_ENABLE_ARCS=1; fi; \
 	  if { $(call flat_run,func,SS,$(FLAT_INPUTS)/surabaya_cmp_func.sdc,$$spefs,$$libs,\
 	       $(FLAT_BROKEN)/$$case.log); } > /dev/null; then \
 	    echo "selftest: flat timing passed the $$case case"; exit 1; fi; \

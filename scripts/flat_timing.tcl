@@ -351,7 +351,9 @@ puts [format "CLOCK %-8s %-2s all arrivals insertion %6.1f ps, skew %5.1f ps" $m
 # The PLL branch's enable is a flop clocked by core_clk, so its data arrival
 # also reaches every register through the switch and, where it is the later
 # one, stands in for the clock. Cutting the enable arcs leaves the clock
-# network alone.
+# network alone. The flat self-test keeps the arcs (FLAT_KEEP_ENABLE_ARCS),
+# and the check below must then fail.
+set cut_enables [expr {![info exists ::env(FLAT_KEEP_ENABLE_ARCS)]}]
 set enable_pins {}
 foreach mux [get_cells -quiet u_clock_control.*.u_combine] {
     foreach enable {A2 B2} {
@@ -360,7 +362,9 @@ foreach mux [get_cells -quiet u_clock_control.*.u_combine] {
             fail "clock mux [get_full_name $mux] has no pin $enable"
             continue
         }
-        set_disable_timing -from $enable -to Y $mux
+        if {$cut_enables} {
+            set_disable_timing -from $enable -to Y $mux
+        }
         lappend enable_pins $pin
     }
 }
@@ -368,7 +372,7 @@ if {![llength $enable_pins]} {
     fail "no clock mux found in u_clock_control"
     finish
 }
-puts [format "CLOCK %-8s %-2s enable arcs cut at %s" $mode $corner \
+puts [format "CLOCK %-8s %-2s enable arcs %s at %s" $mode $corner [expr {$cut_enables ? "cut" : "kept"}] \
     [join [lmap pin $enable_pins {get_full_name $pin}] {, }]]
 
 foreach {group pins} [list controller $controller macros $macros registers $registers] {
@@ -418,7 +422,7 @@ if {$skew > $skew_limit} {
 set_timing_derate -early 1.0
 set_timing_derate -late  1.0
 lassign [engine_figures] bare_insertion bare_skew
-foreach pin $enable_pins {
+foreach pin [expr {$cut_enables ? $enable_pins : {}}] {
     unset_disable_timing -from [get_property $pin lib_pin_name] -to Y [get_property $pin instance]
 }
 lassign [engine_figures] bare_all_insertion bare_all_skew
@@ -441,7 +445,7 @@ foreach driver [lsort -unique $drivers] {
     set_timing_derate -cell_delay -late  2.0 $driver
 }
 lassign [engine_figures] slow_all_insertion slow_all_skew
-foreach pin $enable_pins {
+foreach pin [expr {$cut_enables ? $enable_pins : {}}] {
     set_disable_timing -from [get_property $pin lib_pin_name] -to Y [get_property $pin instance]
 }
 lassign [engine_figures] slow_insertion slow_skew
