@@ -58,12 +58,8 @@ $(TOP)/%: export CTS_MAX_SKEW         = 30
 # Lane feeds: the buffer beside the test mux, then the one halfway to the lane
 $(TOP)/%: export CTS_LANE_BUFFERS     = BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 $(TOP)/%: export SETUP_MARGIN         = 10
-# Bring-up reaches the core through the reference clock's own tree as well,
-# whose derated length takes 10 to 20 ps more from port hold than in the
-# functional mode that the flow repairs in. Flat timing takes the ports'
-# reference arrival among the lanes' registers too, which costs the ingress
-# registers another few ps.
-$(TOP)/%: export HOLD_MARGIN          = 30
+# The AXI ports take a hold margin of their own in the flow's constraints.
+$(TOP)/%: export HOLD_MARGIN          = 15
 $(TOP)/%: export ANTENNA_DIODE        =
 $(TOP)/%: export ANTENNA_MARGIN       = 10
 # The lanes' views carry no power: the drop analysis takes the lane's own
