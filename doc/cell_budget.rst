@@ -56,12 +56,12 @@ PLL.
    reset control    u_reset_control        8       9      17
    top module       own cells              0   1,963   1,963
    synthesized                         3,787  13,894  17,681
-   scan             added in layout        0   3,581   3,581
+   scan             added in layout        0     699     699
    ===============  =================  =====  ======  ======
 
 The top module's own 1,963 cells include 1,306 inverters. The chains take
 3,763 of the top's flops, since the synchronizers and the clock controller
-stay off them. Of the top's scan buffers, 3,097 were added after detailed
+stay off them. Of the top's scan buffers, 215 were added after detailed
 placement by the repair of the clock tree and routing stages, which also
 repairs hold.
 
@@ -77,19 +77,19 @@ the macros are left out.
    ======================  ===========  ==========  ==========  =========
    flops from synthesis          3,422       3,422       3,787      3,787
    logic from synthesis          9,577       9,577      13,894     13,894
-   removed by repair               -20         -24        -111       -630
+   removed by repair               -20         -24        -111       -848
    port buffers                    150         150         322        321
-   scan                            209         273         484      3,581
-   repair at placement             565         473       3,537      3,096
+   scan                            209         273         484        699
+   repair at placement             565         473       3,537      3,071
    tie cells                         0           0           9          9
-   clock tree                        0          91           0        225
-   repair after placement            0         901           0      2,214
-   total                        13,903      14,863      21,922     26,497
+   clock tree                        0          91           0        132
+   repair after placement            0         901           0      2,703
+   total                        13,903      14,863      21,922     23,768
    ======================  ===========  ==========  ==========  =========
 
 The final lane also holds 2,055 tap cells, 25,804 filler and decap cells and 6
-macros, and the final top 4,311 tap cells, 81,019 filler and decap cells and 5
+macros, and the final top 4,311 tap cells, 79,568 filler and decap cells and 5
 macros.
 
-The whole block holds 4 x 14,863 + 26,497 = 85,949 standard cells in its final
+The whole block holds 4 x 14,863 + 23,768 = 83,220 standard cells in its final
 layouts, and 4 x 13,903 + 21,922 = 77,534 after detailed placement.

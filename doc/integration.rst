@@ -113,7 +113,7 @@ skew the larger of the spreads of late and of early arrivals. The PLL enable
 flop's data arrival passes the switch's AND (pin B2 of
 ``u_clock_control.u_switch.u_combine``) and reaches every register, but it is
 no clock edge, so its arcs are cut for these figures. Where it is counted, the
-latest arrival reads 565.0 ps at SS. In bringup and shift the engine's clock
+latest arrival reads 591.8 ps at SS. In bringup and shift the engine's clock
 comes from a port, and the figures count from that port. The table gives the
 insertion and skew of each mode.
 
@@ -122,9 +122,9 @@ insertion and skew of each mode.
    =======  ==================  ============  ============  =======  =======
    Mode     Source              Insertion SS  Insertion FF  Skew SS  Skew FF
    =======  ==================  ============  ============  =======  =======
-   func     ``u_pll/clk_out``   437.3 ps      245.5 ps      41.6 ps  33.6 ps
-   bringup  ``ref_clk`` port    571.9 ps      321.0 ps      41.6 ps  33.6 ps
-   shift    ``scan_clk`` port   561.9 ps      300.6 ps      41.6 ps  33.6 ps
+   func     ``u_pll/clk_out``   463.4 ps      255.4 ps      42.0 ps  33.7 ps
+   bringup  ``ref_clk`` port    596.9 ps      330.0 ps      42.0 ps  33.7 ps
+   shift    ``scan_clk`` port   569.9 ps      302.4 ps      42.0 ps  33.7 ps
    =======  ==================  ============  ============  =======  =======
 
 Each lane's clock pin is reached from ``u_pll/clk_out`` at the times below,
@@ -136,10 +136,10 @@ the rest of the insertion.
    ===========  ========  ========  ========  ========
    Lane         SS early  SS late   FF early  FF late
    ===========  ========  ========  ========  ========
-   ``u_lane0``  195.8 ps  232.0 ps  103.9 ps  121.4 ps
-   ``u_lane1``  213.6 ps  251.8 ps  115.6 ps  134.7 ps
-   ``u_lane2``  198.9 ps  235.5 ps  106.0 ps  123.8 ps
-   ``u_lane3``  215.4 ps  253.8 ps  117.2 ps  136.6 ps
+   ``u_lane0``  219.5 ps  257.6 ps  113.0 ps  131.1 ps
+   ``u_lane1``  236.5 ps  276.7 ps  124.3 ps  144.0 ps
+   ``u_lane2``  221.6 ps  260.1 ps  114.6 ps  133.1 ps
+   ``u_lane3``  239.3 ps  279.8 ps  126.4 ps  146.5 ps
    ===========  ========  ========  ========  ========
 
 5 Timing Budgets

@@ -30,6 +30,8 @@ make signoff     f92249c  both   SIGNOFF PASS, both   +32.9 ps flat     0       
 extraction       6e79ecb  both   flat, both sets      +32.9, +39.3 ps   0             not compared   none      none    none            007
 record           d29761b  lane   SIGNOFF PASS         +42.8 ps          0             +13.1 ps       0         0       2,494           none
 record           d29761b  top    SIGNOFF PASS         +78.7 ps          0             +6.0 ps        0         0       3,599           none
+release cand.    d090d49  both   SIGNOFF PASS, both   +34.4 ps flat     0             +5.9 ps flat   0         0       as above        none
+port hold        d2388d5  top    SIGNOFF PASS         +54.0 ps          0             +8.0 ps        0         0       3,392           008
 ===============  =======  =====  ===================  ================  ============  =============  ========  ======  ==============  ======
 
 The sign-off command's own figures of the last passing runs stand in

@@ -23,16 +23,16 @@ surabaya_cmp,bench_latency_lane2,23
 surabaya_cmp,bench_latency_lane3,53
 surabaya_cmp,bench_one_record_fields_per_kcycle,526
 surabaya_cmp,bench_one_record_steady_fields_per_kcycle,536
-surabaya_cmp,cell_area_um2,3599.13
+surabaya_cmp,cell_area_um2,3391.75
 surabaya_cmp,core_area_um2,64593.4
 surabaya_cmp,die_area_um2,64593.4
 surabaya_cmp,excepted_endpoints,168
 surabaya_cmp,exceptions,25
-surabaya_cmp,hold_slack_ns,0.006028
+surabaya_cmp,hold_slack_ns,0.008045
 surabaya_cmp,max_delays_ns,3.727
 surabaya_cmp,period_ns,10
-surabaya_cmp,power_mw,223.581
-surabaya_cmp,setup_slack_ns,0.078666
+surabaya_cmp,power_mw,223.545
+surabaya_cmp,setup_slack_ns,0.053968
 surabaya_cmp,synth_cells,17681
 surabaya_cmp,timed_endpoints,28027
-surabaya_cmp,wire_length_um,212848
+surabaya_cmp,wire_length_um,214868
