@@ -32,6 +32,7 @@ record           d29761b  lane   SIGNOFF PASS         +42.8 ps          0       
 record           d29761b  top    SIGNOFF PASS         +78.7 ps          0             +6.0 ps        0         0       3,599           none
 release cand.    d090d49  both   SIGNOFF PASS, both   +34.4 ps flat     0             +5.9 ps flat   0         0       as above        none
 port hold        d2388d5  top    SIGNOFF PASS         +54.0 ps          0             +8.0 ps        0         0       3,392           008
+release 1.0      320270a  both   SIGNOFF PASS, both   +34.4 ps flat     0             +7.9 ps flat   0         0       as run 008      009
 ===============  =======  =====  ===================  ================  ============  =============  ========  ======  ==============  ======
 
 The sign-off command's own figures of the last passing runs stand in
