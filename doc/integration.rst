@@ -45,7 +45,7 @@ in place, and then read by itself in ``build/handoff/`` with no file from
 elsewhere. The port budgets are delays from the clock pin of one named
 register, the one nearest the mean clock arrival of the level's registers at
 SS and FF (within 0.1 ps of the mean at both corners), so they hold at every
-corner without a helper. The top's files name top registers only and serve
+corner and need no procedure of the sign-off command. The top's files name top registers only and serve
 with either the lane netlist and SPEF or the lane timing model.
 
 The SRAM views are the kit's and are not copied. The lane constraints derate
