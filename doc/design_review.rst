@@ -98,3 +98,30 @@ own and its keep did not narrow for that reason. Its [frozen] table keeps its
 netlist, clock tree and ports against the base netlist, because the sign-off
 command refuses a start DEF equal to the final one, and the top's DEF digest
 covers placement, pins, outline and routing layers.
+
+4 Review of the Release 1.2 Plan
+================================
+
+The plan for release 1.2, the 1.3 GHz grade of specification section 21, was
+reviewed against the requirements, the plan and the specification. Its
+findings are numbered on from the release 1.1 review. Each row names the
+check or run that covers the finding.
+
+.. table:: Release 1.2 review findings
+
+   ==  ===========================================================  ========  ==============================================  ==========================================
+   No  Failing case                                                 Severity  Fix                                             Test or run
+   ==  ===========================================================  ========  ==============================================  ==========================================
+   16  the locked SRAM and PLL power figures are the 1.1 GHz        high      the grade's locked limits take 3.55 and         the grade's lane and top IR checks at
+       values. The dictionary SRAM's view gives 2.69 pJ a cycle               4.73 mW for the dictionary and context SRAMs    sign-off (``signoff/cmp_lane_1300.toml``
+       (2.96 mW at 1.1 GHz, 3.50 mW at 1.3 GHz). With 3 and 4 mW              and 3.55 mW for the PLL                         and ``signoff/surabaya_cmp_1300.toml``),
+       the IR check sees 20 mW of SRAM per lane where the grade                                                               and the grade's power figures against
+       draws about 23.6 mW, so a lane reading 0.27% really drops                                                              release 1.1's in its run record
+       about 0.31%
+   17  the lane grid cannot be strengthened if the lane's pins      medium    signal pins and pin order stay release 1.1's,   the grade's lane IR check at sign-off,
+       are frozen, because its supply pins are its M6 straps and              the lane's M6 supply straps may move or         the grade lane's LEF signal pins against
+       M5 already carries the SRAMs' supply. The lane's 0.245%                widen, the lane grid is sized again before      release 1.1's (make target
+       becomes about 0.29% at 1.3 GHz. The plan's power density               layout from the measured drop scaled to         ``grade-1300-check-lef-pins``), and the
+       used 0.0128 mm2 for the lane instead of 0.01024 mm2                    1.3 GHz, and specification section 15's         floorplan check on the grade (make target
+                                                                              density is corrected                            ``grade-1300-check-floorplan``)
+   ==  ===========================================================  ========  ==============================================  ==========================================

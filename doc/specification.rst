@@ -860,7 +860,8 @@ gives the bump map of the implemented grid.
 
 The static drop limit of 2% per rail is split into 0.3% inside a lane and
 1.7% at the top, because the drops of the two levels add. A lane draws at
-least 25 mW (20 mW of SRAMs and the logic) on 0.0128 mm2, about 1.95 W/mm2.
+least 25 mW (20 mW of SRAMs and the logic) on its outline of 57.456 x 178.2 um
+(0.01024 mm2), about 2.44 W/mm2.
 With bumps 50 um apart per rail the top's drop at that density scales to about
 1.6%, and a lane's own drop is about 0.2%.
 
@@ -1080,3 +1081,290 @@ sign-off configurations ``signoff/cmp_lane_eco.toml`` and
 release 1.1 netlist and the ECO's files, and hold the layouts to the base with
 a [frozen] table.
 
+21 Release 1.2: 1.3 GHz Grade
+=============================
+
+Release 1.2 adds a 1.3 GHz grade of the block, with a core clock of 0.769 ns.
+The grade is the function of release 1.1 (the RTL with
+``eco/release_1.1.patch`` applied) laid out again inside the outlines of
+release 1.0. Its RTL, model, cases and benches are those of release 1.1, and
+its modules, clocks, modes and ports keep their names. Release 1.1 stays as it
+is and is the 1.1 GHz grade. The grade is held to every target of the block,
+with the core clock at 1.3 GHz.
+
+21.1 Clocks
+-----------
+
+Only the period of ``core_clk`` changes. It is 0.769 ns in func at both
+levels, and ``ref_clk`` and ``scan_clk`` stay at 100 MHz. The table gives the
+clocks of each mode.
+
+.. table:: Clocks of the 1.3 GHz grade
+
+   =========  ============  ===========================  ========
+   Mode       Clock         Source at the top            Period
+   =========  ============  ===========================  ========
+   func       ``core_clk``  pin ``u_pll/clk_out``        0.769 ns
+   \          ``ref_clk``   port ``ref_clk``             10 ns
+   bringup    ``ref_clk``   port ``ref_clk``             10 ns
+   shift      ``scan_clk``  port ``scan_clk``            10 ns
+   =========  ============  ===========================  ========
+
+Uncertainty stays 27 ps for setup and 8 ps for hold on every clock, and the
+corners are those of section 11. The AXI4-Stream ports keep their input delay
+of 365 ps and output delay of 455 ps, which leave 404 ps and 314 ps of the
+period inside the block.
+
+21.2 PLL
+--------
+
+The PLL gives 1.3 GHz from the same 100 MHz reference by a strap setting that
+the fuse block drives on ``pll_strap``. Its jitter is taken to lie within the
+same uncertainty of 27 ps for setup and 8 ps for hold, and its power is the
+3 mW of section 15 scaled by 1.3 / 1.1, which is 3.55 mW. These figures are an
+assumption that the analog team must confirm. The grade's PLL views
+(``views/cmp_pll_1300_ss.lib``, ``_tt.lib`` and ``_ff.lib``) carry 3.55 mW and
+state the assumption. The PLL's abstract, place and ``VDD_PLL`` supply do not
+change.
+
+21.3 Threshold voltages
+-----------------------
+
+The thresholds were set by a trial synthesis of the release 1.1 RTL at
+0.769 ns at SS (0.63 V, 100 C), judged by the synthesis estimate of the
+layout. The lane was synthesized in four variants, as the table shows, with
+release 1.1 at 0.909 ns for reference.
+
+.. table:: Lane variants of the trial synthesis
+
+   =======  ============  ============  ======  =====  =====  ========================================
+   Variant  Logic         Flops         Cells   LVT    SLVT   Worst path in the estimate
+   =======  ============  ============  ======  =====  =====  ========================================
+   1.1      RVT LVT       RVT           12,803  9.5%   0%     met with 4 ps to spare at 0.909 ns
+   A        RVT LVT       RVT           13,420  18.0%  0%     -20.9 ps, ``c3_term`` to the packer's
+                                                              skid head register
+   B        RVT LVT SLVT  RVT           12,911  15.6%  6.4%   met with 0 ps to spare, -39.8 ps with
+                                                              ideal clocks
+   C        RVT LVT SLVT  RVT LVT SLVT  12,878  15.6%  5.7%   met with 0 ps to spare, -42.7 ps with
+                                                              ideal clocks
+   =======  ============  ============  ======  =====  =====  ========================================
+
+Variant C is taken. Without SLVT the lane misses, and C meets with fewer
+cells and a smaller SLVT share than B. It puts 110 of its 3,497 flops in LVT
+and 26 in SLVT. Its worst paths are the coder's recurrence from ``range[0]``
+to ``c3_term`` in ``u_coder`` and the packer's path from ``fill`` to
+``p2_word``.
+
+The coder's recurrence is the reason flops may leave RVT. In release 1.1 the
+path from ``u_coder.range`` to ``c3_term`` is 113 ps of RVT scan flop
+clock-to-output and 683 ps of logic that is already LVT, with 28 ps of clock
+skew against it. That is 796 ps from the launch clock, more than the 769 ps
+period even before setup, uncertainty and skew. With SLVT logic at about 0.84
+of LVT delay (about 574 ps) and an SLVT launch flop, the path needs about
+650 ps from the launch clock. This leaves about 40 ps after setup, uncertainty
+and the 28 ps of skew, and more once the launch and capture clocks are
+balanced. Synthesis chooses the threshold of each flop, and the scan swap
+keeps it, because ``SDFHx1`` to ``SDFHx3`` exist in LVT and SLVT.
+
+The table gives the thresholds of variant C by unit, which are the plan that
+the lane's layout starts from. The unit figures come from a run of the same
+variant that keeps the module names.
+
+.. table:: Thresholds of the lane by unit, trial variant C
+
+   ===============================  ======  =====  =====  =====
+   Unit                             Cells   RVT    LVT    SLVT
+   ===============================  ======  =====  =====  =====
+   ``u_tokens``                     1,436   94.8%  4.9%   0.3%
+   ``u_lookup``                     1,327   81.4%  14.2%  4.4%
+   ``u_binarizer``                  1,528   87.5%  11.4%  1.1%
+   ``u_coder``                      2,341   67.7%  21.7%  10.6%
+   ``u_packer``                     4,331   71.4%  20.8%  7.7%
+   ``u_output``                     1,665   94.4%  4.3%   1.3%
+   lane glue (ports, top module)    244     43.0%  36.9%  20.1%
+   lane                             12,872  78.7%  15.6%  5.7%
+   ===============================  ======  =====  =====  =====
+
+The grade's threshold rules follow. Repair adds SLVT first in the coder's
+loop and on the SRAM paths.
+
+.. table:: Threshold rules of the grade
+
+   ==============  ==============================================================
+   Cells           Rule
+   ==============  ==============================================================
+   logic           LVT freely, SLVT where the paths need it
+   SLVT share      at most 32% of cells at each level and over the whole block,
+                   25% or fewer planned
+   lane flops      RVT, or LVT or SLVT on critical paths
+   top flops       RVT
+   clock buffers   RVT, or LVT where clock insertion needs it
+   ==============  ==============================================================
+
+The top is synthesized with RVT and LVT, as before. With all three thresholds
+the trial top had 16,730 cells with 29.3% SLVT (``u_steering`` at 75% SLVT),
+because the synthesis estimate misreads the hierarchical top. The same
+estimate reports the 909 ps base as missed by 787 ps, where release 1.1's top
+closes with 54 ps to spare. With RVT and LVT the trial top has 17,553 cells,
+36.6% LVT and no SLVT, against 17,578 cells for release 1.1 at 909 ps. SLVT
+enters the top only where layout repair needs it.
+
+21.4 Lane port budgets
+----------------------
+
+One set of lane port budgets holds in both orientations, for the reasons of
+section 16. It is derived from the worst port paths of the routed release 1.1
+lane in func at SS, with wires estimated from placement. The worst input runs
+from ``rst_n`` through the port buffer (42 ps), an inverter (30 ps) and a hold
+buffer (37 ps) to the D pin of a reset flop, whose clock arrives 38 ps before
+the mean launch reference. The worst output runs from the clock pin of the
+``tok_credit`` flop through its clock-to-output (102 ps), an inverter (66 ps)
+and the output buffer (45 ps), and that clock arrives about 30 ps after the
+mean. The table gives the time each needs inside the lane.
+
+.. table:: Worst lane port paths of release 1.1
+
+   ==================================  ================  ========================
+   Term                                Input, ``rst_n``  Output, ``tok_credit``
+   ==================================  ================  ========================
+   cells on the path                   112 ps            213 ps
+   library setup                       28 ps             none
+   uncertainty                         27 ps             27 ps
+   clock against the mean reference    38 ps             about 30 ps
+   needed inside the lane              205 ps            about 270 ps
+   ==================================  ================  ========================
+
+The grade gives the spine 420 ps of the 769 ps period for its register,
+transport and wires at each side, so the lane keeps 349 ps. Release 1.1 gave
+the spine 500 ps of 909 ps and kept 409 ps in the lane. The delays count from
+the mean clock at the lane's registers, as in section 16.
+
+.. table:: Lane port budgets of the grade
+
+   ==============================================  =====  ======  ===============  ============
+   Ports                                           Min    Max     Inside the lane  Margin
+   ==============================================  =====  ======  ===============  ============
+   inputs, ``tok_*``, ``out_credit``, ``rst_n``    20 ps  420 ps  349 ps           144 ps
+   outputs, ``out_*``, ``tok_credit``              0 ps   420 ps  349 ps           about 79 ps
+   ==============================================  =====  ======  ===============  ============
+
+21.5 Clock insertion and skew
+-----------------------------
+
+The block's targets stay 595 ps of insertion from the PLL's ``clk_out`` pin
+to any register and 100 ps of skew between any two registers across both
+levels. The lane keeps its budgets of 200 ps insertion and 40 ps skew, and the
+top takes the rest. The table gives the budgets by level, with the flat
+figures of release 1.1 (run 011) for reference.
+
+.. table:: Clock budgets of the grade
+
+   ============================================  =========  =======
+   Level                                         Insertion  Skew
+   ============================================  =========  =======
+   lane, ``clk`` pin to its registers            200 ps     40 ps
+   top, PLL pin to the lanes' ``clk`` pins       395 ps     60 ps
+   block, PLL pin to any register                595 ps     100 ps
+   release 1.1, measured flat at SS              466.4 ps   44.9 ps
+   ============================================  =========  =======
+
+Release 1.1 lies 128.6 ps and 55.1 ps inside the targets at SS, and its skew
+at FF is 34.7 ps. The trees do not depend on the period, so the grade's are
+built to the same figures, 40 ps of skew in the lane and 30 ps at the top.
+
+21.6 Power and IR drop
+----------------------
+
+The SRAMs, the PLL and the logic draw a fixed energy per cycle, so their power
+grows by 1.3 / 1.1. SLVT adds leakage. An SLVT ``INVx2`` leaks about 40 times
+an RVT one at SS and 100 C, which comes to about 0.3 mW a lane at the planned
+share. The SRAM and PLL figures are the grade's locked limits. The table gives
+the power of a lane and of the PLL.
+
+.. table:: Power at 1.3 GHz (estimate, SRAM power from typical-only views)
+
+   ============================  ================  ============================
+   Part                          Release 1.1       1.3 GHz grade
+   ============================  ================  ============================
+   dictionary SRAMs, 4 a lane    4 x 3 mW          4 x 3.55 mW = 14.2 mW
+   context SRAMs, 2 a lane       2 x 4 mW          2 x 4.73 mW = 9.46 mW
+   lane logic                    33.0 mW           33.0 x 1.3 / 1.1 = 39.0 mW
+   SLVT leakage, a lane          none              about 0.3 mW
+   lane                          53.0 mW           about 63 mW
+   PLL                           3 mW              3.55 mW
+   ============================  ================  ============================
+
+Release 1.1's lane figure is its sign-off power in run 011. At about 63 mW on
+0.01024 mm2 a lane draws about 6.2 W/mm2. The static drops scale with the
+power, the lane's by 63 / 53, the top's core rails by 1.3 / 1.1 and
+``VDD_PLL`` by 3.55 / 3. The table gives the expected drop of each rail
+against the shares of section 15.
+
+.. table:: Static IR drop at 1.3 GHz (estimate, SRAM power from typical-only views)
+
+   ===========================  =====  ======================  =============
+   Rail                         Share  Release 1.1 (run 011)   1.3 GHz grade
+   ===========================  =====  ======================  =============
+   lane, ``VDD`` and ``VSS``    0.3%   0.245%                  about 0.29%
+   top, ``VDD``                 1.7%   0.65%                   about 0.77%
+   top, ``VSS``                 1.7%   1.30%                   about 1.54%
+   top, ``VDD_PLL``             1.7%   1.21%                   about 1.43%
+   ===========================  =====  ======================  =============
+
+About 0.29% leaves the lane too little of its 0.3% share, so the lane grid is
+sized again before layout from that figure. The grid is strengthened within
+M5 and M6, and the M6 straps, which are the lane's ``VDD`` and ``VSS`` pins,
+may move or widen. The grid is sized so that the lane's drop stays below 0.25%
+at 1.3 GHz. The top's M8 and M9 straps are laid out again over the new lanes,
+on the same bumps.
+
+21.7 Layout
+-----------
+
+The grade drops into the chip floorplan of release 1.1. The table lists what
+it keeps and what is laid out again inside the outlines.
+
+.. table:: Layout of the grade
+
+   ==============================  ===============================================  =================
+   Item                            Value                                            Grade
+   ==============================  ===============================================  =================
+   lane outline                    57.456 x 178.2 um                                kept
+   top outline                     175.392 x 368.28 um                              kept
+   lane signal pins, pin order     those of release 1.1                             kept
+   macro places and orientations   those of section 14                              kept
+   PLL place and halo              middle of the spine, 5 um halo                   kept
+   PLL keep-out                    nothing below M7 over its footprint              kept
+   PLL supply                      ``VDD_PLL``, its own bump and M9 strap           kept
+   routing layers                  lane M2 to M6, top up to M7, supply M8 and M9    kept
+   bumps                           bump map of section 15                           kept
+   placement                       both levels                                      laid out again
+   clock trees                     both levels                                      laid out again
+   grid straps                     lane M5 and M6, top M8 and M9                    laid out again
+   lane supply pins                the lane's M6 straps                             may move or widen
+   ==============================  ===============================================  =================
+
+21.8 Names
+----------
+
+The grade builds beside release 1.1 in folders of its own, so the release 1.0
+base, its DEF digests and the 1.1 ECO do not change.
+``make grade-1300-TARGET`` runs TARGET of the grade's flow. The table gives
+the grade's names.
+
+.. table:: Names of the grade
+
+   =========================  ==================================================
+   Item                       Name
+   =========================  ==================================================
+   lane sign-off              ``signoff/cmp_lane_1300.toml``, including
+                              ``signoff/cmp_lane_1300.limits.toml``
+   top sign-off               ``signoff/surabaya_cmp_1300.toml``, including
+                              ``signoff/surabaya_cmp_1300.limits.toml``
+   lane build folder          ``build/cmp_lane_1300``
+   top build folder           ``build/surabaya_cmp_1300``
+   period and lane budgets    ``constraints/grade_1300.sdc``
+   PLL views                  ``views/cmp_pll_1300_ss.lib``, ``_tt.lib``,
+                              ``_ff.lib``
+   flow target                ``make grade-1300-TARGET``
+   =========================  ==================================================
