@@ -15,9 +15,19 @@ set_thread_count $::env(NUM_CORES)
 # Libraries
 # ------------------------------------------------------------------------------
 # Setup rules the netlist, so only the slow corner is read. RVT comes first and
-# gives the units; LVT serves the logic. SLVT is left to repair after placement.
+# gives the units. SYNTH_VTS names the thresholds that logic may take (RVT and
+# LVT unless set; SLVT is then left to repair after placement), and
+# SYNTH_FLOP_VTS those that registers may take (RVT unless set).
+set vts {RVT LVT}
+if {[info exists ::env(SYNTH_VTS)] && $::env(SYNTH_VTS) ne ""} {
+    set vts $::env(SYNTH_VTS)
+}
+set flop_vts {RVT}
+if {[info exists ::env(SYNTH_FLOP_VTS)] && $::env(SYNTH_FLOP_VTS) ne ""} {
+    set flop_vts $::env(SYNTH_FLOP_VTS)
+}
 set nldm $platform/lib/NLDM
-foreach vt {RVT LVT} {
+foreach vt $vts {
     read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
     read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
     foreach group {SIMPLE AO OA} {
@@ -31,6 +41,9 @@ foreach view $::env(MACRO_LIBS_SLOW) {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+if {"SLVT" in $vts} {
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 foreach abstract $::env(MACRO_LEFS) {
     read_lef $abstract
 }
@@ -40,12 +53,17 @@ flow_source $platform/setRC.tcl
 # Cells
 # ------------------------------------------------------------------------------
 # Scan flops are swapped in after the floorplan, and DFFHQx4 has no scan twin.
-# Registers and clock cells stay RVT.
-set_dont_use {
+# Registers take the thresholds of SYNTH_FLOP_VTS, clock cells stay RVT.
+set barred {
     *x1p*_ASAP7_75t_*  *xp*_ASAP7_75t_*
     SDF*  DFFHQx4_*  DFFLQx4_*  ICG*
-    DFF*_ASAP7_75t_L  DHL*_ASAP7_75t_L  DLL*_ASAP7_75t_L
 }
+foreach {vt suffix} {LVT L SLVT SL} {
+    if {$vt in $vts && $vt ni $flop_vts} {
+        lappend barred DFF*_ASAP7_75t_$suffix DHL*_ASAP7_75t_$suffix DLL*_ASAP7_75t_$suffix
+    }
+}
+set_dont_use $barred
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # ------------------------------------------------------------------------------
