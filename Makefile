@@ -17,6 +17,16 @@ ECO                   = $(BUILD)/eco
 ECO_SOURCE            = $(ECO)/source
 SRAM_LEFS             = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIBS             = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+PICTURES              = $(BUILD)/flow
+
+# A speed grade runs the same rules on folders, sources and settings of its
+# own, as "make GRADE=1300 TARGET" (flow/grade_1300.mk). Without GRADE, make
+# builds release 1.0's base and release 1.1, and flow/grades.mk calls each
+# grade's make.
+GRADE                ?=
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
 
 .PHONY: synth-lane synth-top place-lane place-top clean
 
@@ -27,9 +37,12 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/pictures.mk
 include flow/cell_budget.mk
+ifeq ($(GRADE),)
+include flow/grades.mk
+endif
 
 # ------------------------------------------------------------------------------
 # Clean
 # ------------------------------------------------------------------------------
 clean:
-	rm -rf $(LANE) $(TOP) $(LANE_ECO) $(TOP_ECO) $(BUILD)/eco
+	rm -rf $(LANE) $(TOP) $(LANE_ECO) $(TOP_ECO) $(BUILD)/eco $(GRADE_FOLDERS)

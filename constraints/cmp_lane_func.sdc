@@ -5,7 +5,11 @@
 # ------------------------------------------------------------------------------
 # Core clock
 # ------------------------------------------------------------------------------
-create_clock -name core_clk -period 909.0 [get_ports clk]
+# The core period is 909 ps unless a grade's file has set it first.
+if {![info exists core_period]} {
+    set core_period 909.0
+}
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27.0 [get_clocks core_clk]
 set_clock_uncertainty -hold   8.0 [get_clocks core_clk]
 

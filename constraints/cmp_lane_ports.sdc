@@ -40,18 +40,25 @@ set_load 4.0 $scan_outputs
 # Port budgets
 # ------------------------------------------------------------------------------
 # Both orientations share these figures, counted from the mean clock arrival at
-# the lane's registers.
+# the lane's registers. The late budgets are 500 ps unless a grade's file has
+# set them first.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $lane_clock]
+if {![info exists lane_input_max]} {
+    set lane_input_max 500.0
+}
+if {![info exists lane_output_max]} {
+    set lane_output_max 500.0
+}
 
-set_input_delay  {*}$outside -max 500.0 $token_inputs
+set_input_delay  {*}$outside -max $lane_input_max  $token_inputs
 set_input_delay  {*}$outside -min  20.0 $token_inputs
-set_input_delay  {*}$outside -max 500.0 $word_inputs
+set_input_delay  {*}$outside -max $lane_input_max  $word_inputs
 set_input_delay  {*}$outside -min  20.0 $word_inputs
-set_input_delay  {*}$outside -max 500.0 $scan_inputs
+set_input_delay  {*}$outside -max $lane_input_max  $scan_inputs
 set_input_delay  {*}$outside -min  20.0 $scan_inputs
 
-set_output_delay {*}$outside -max 500.0 $lane_outputs
+set_output_delay {*}$outside -max $lane_output_max $lane_outputs
 set_output_delay {*}$outside -min   0.0 $lane_outputs
-set_output_delay {*}$outside -max 500.0 $scan_outputs
+set_output_delay {*}$outside -max $lane_output_max $scan_outputs
 set_output_delay {*}$outside -min   0.0 $scan_outputs

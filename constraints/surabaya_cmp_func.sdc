@@ -3,9 +3,17 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
+# Core period
+# ------------------------------------------------------------------------------
+# The core period is 909 ps unless a grade's file has set it first.
+if {![info exists core_period]} {
+    set core_period 909.0
+}
+
+# ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-create_clock -name core_clk -period   909.0 [get_pins u_pll/clk_out]
+create_clock -name core_clk -period $core_period [get_pins u_pll/clk_out]
 create_clock -name ref_clk  -period 10000.0 [get_ports ref_clk]
 set_clock_uncertainty -setup 27.0 [get_clocks {core_clk ref_clk}]
 set_clock_uncertainty -hold   8.0 [get_clocks {core_clk ref_clk}]
@@ -36,9 +44,9 @@ set_case_analysis 0 [get_ports scan_en]
 # two-flop synchronizers, bounded to one core period.
 set pll_chain_input [get_pins u_clock_control.u_pll_enable_sync.u_first/D]
 set ref_chain_input [get_pins u_clock_control.u_ref_enable_sync.u_first/D]
-set_max_delay 909.0 -ignore_clock_latency -from [get_clocks ref_clk] -to $pll_chain_input
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ref_clk] -to $pll_chain_input
 set_false_path -hold -from [get_clocks ref_clk] -to $pll_chain_input
-set_max_delay 909.0 -ignore_clock_latency -from [get_clocks core_clk] -to $ref_chain_input
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $ref_chain_input
 set_false_path -hold -from [get_clocks core_clk] -to $ref_chain_input
 
 set core_clock core_clk

@@ -2,6 +2,11 @@
 # surabaya_cmp_ports.sdc            Top derates, crossings and port budgets
 # ==============================================================================
 
+# The core period is 909 ps unless a grade's file or the mode's file has set it.
+if {![info exists core_period]} {
+    set core_period 909.0
+}
+
 # ------------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------------
@@ -53,7 +58,7 @@ set_false_path -hold -from [get_pins u_pll/ref_clk]
 # are bounded to two core periods and get no hold check; the delay of the
 # bound replaces that of the port.
 set_input_delay 0.0 -clock $core_clock $reset_inputs
-set_max_delay 1818.0 -ignore_clock_latency -from $reset_inputs
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # ------------------------------------------------------------------------------
@@ -62,7 +67,7 @@ set_false_path -hold -from $reset_inputs
 # Software reads these levels at any time, so they leave on a bound alone,
 # which replaces the delay of the port.
 set_output_delay 0.0 -clock $core_clock $stat_outputs
-set_max_delay 1818.0 -ignore_clock_latency -to $stat_outputs
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -to $stat_outputs
 set_false_path -hold -to $stat_outputs
 
 # ------------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 include tools/checks.mk
 include tools/flat.mk
 
-CHECKS                = $(BUILD)/checks
+CHECKS                = $(BUILD)/checks$(GRADE_SUFFIX)
 CELL_MODELS           = $(CHECKS)/models
 KIT_MODELS            = $(PLATFORM_DIR)/verilog/stdcell
 KIT_LEF               = $(PLATFORM_DIR)/lef
@@ -13,6 +13,14 @@ KIT_LIB               = $(PLATFORM_DIR)/lib/NLDM
 
 design_files          = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
 LANE_RTL_FILES        = $(call design_files,designs/cmp_lane.json,files)
+LANE_MODE_SDC        ?= constraints/cmp_lane
+TOP_MODE_SDC         ?= constraints/surabaya_cmp
+SIGNOFF_LANE         ?= cmp_lane_eco
+SIGNOFF_TOP          ?= surabaya_cmp_eco
+RELEASE_LANE         ?= $(LANE_ECO)
+RELEASE_LANE_DB      ?= $(LANE_ECO)/18_eco_final.odb
+RELEASE_TOP_GDS      ?= $(TOP_ECO)/final.gds
+RELEASE_BUILD        ?= eco
 TOP_RTL_FILES         = $(call design_files,design.json,files)
 SRAM_MODELS           = sim/fakeram_256x64.sv sim/fakeregfile_128x64.sv
 PLL_MODEL             = sim/cmp_pll_ctrl_pkg.sv sim/cmp_pll_model.sv
@@ -26,7 +34,7 @@ TOP_PLACED            = $(TOP)/9_detail_place.odb
 timed                 = start=$$(date +%s); ( $(2) ); status=$$?; \
                         echo "step $(1): $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
-.PHONY: ci checks signoff-function early place-checks equivalence-lane \
+.PHONY: ci grade-ci grade-checks check-lef-pins check-lef-pins-selftest checks signoff-function early place-checks equivalence-lane \
         check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
         check-xprop check-xprop-selftest check-scan-eco check-xprop-eco check-top-unchanged checks-eco flat-checks flat-timing flat-timing-selftest \
         check-routed-top check-routed-top-selftest check-vt-mix check-vt-mix-selftest flat-extract
@@ -34,7 +42,11 @@ timed                 = start=$$(date +%s); ( $(2) ); status=$$?; \
 # ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
-ci: signoff-function place-checks equivalence-lane early checks
+ci: signoff-function place-checks equivalence-lane early checks grade-ci
+
+# A grade's own checks: floorplan and scan targets on its placed levels, and
+# the lane's signal pins against release 1.1's abstract
+grade-checks: check-floorplan check-scan check-lef-pins check-lef-pins-selftest
 
 checks: check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
         check-xprop check-xprop-selftest
@@ -60,13 +72,17 @@ signoff-function-%:
 # ------------------------------------------------------------------------------
 # Early sign-off on the placed DEF of each level
 # ------------------------------------------------------------------------------
+# Release 1.0's configurations judge the base; a grade's judge its own.
+EARLY_LANE           ?= cmp_lane
+EARLY_TOP            ?= surabaya_cmp
+
 early: early-cmp_lane early-surabaya_cmp
 
 early-cmp_lane: $(LANE_PLACED)
-	@$(call timed,early cmp_lane,signoff run signoff/cmp_lane.toml --early $(LANE)/9_detail_place.def)
+	@$(call timed,early $(EARLY_LANE),signoff run signoff/$(EARLY_LANE).toml --early $(LANE)/9_detail_place.def)
 
 early-surabaya_cmp: $(TOP_PLACED)
-	@$(call timed,early surabaya_cmp,signoff run signoff/surabaya_cmp.toml --early $(TOP)/9_detail_place.def)
+	@$(call timed,early $(EARLY_TOP),signoff run signoff/$(EARLY_TOP).toml --early $(TOP)/9_detail_place.def)
 
 # ------------------------------------------------------------------------------
 # Constraints, macros and supplies of the placed levels
@@ -76,21 +92,27 @@ early-surabaya_cmp: $(TOP_PLACED)
 # count as unconstrained. Supplies are checked on the legal placement, since
 # the rails reach a cell only once it sits in a row.
 PLACE_LIBS_cmp_lane     = $(SRAM_LIBS)
-PLACE_LIBS_surabaya_cmp = views/cmp_pll_ss.lib $(LANE)/views/cmp_lane_slow.lib
+PLACE_LIBS_surabaya_cmp = $(PLL_VIEWS)_ss.lib $(LANE)/views/cmp_lane_slow.lib
+PLACE_DIR_cmp_lane      = $(LANE)
+PLACE_DIR_surabaya_cmp  = $(TOP)
+PLACE_SDC_cmp_lane      = $(LANE_MODE_SDC)
+PLACE_SDC_surabaya_cmp  = $(TOP_MODE_SDC)
 
 place-checks: place-check-cmp_lane place-check-surabaya_cmp
 
-place-check-%: $(BUILD)/%/9_detail_place.odb
+place-check-cmp_lane: $(LANE_PLACED)
+place-check-surabaya_cmp: $(TOP_PLACED)
+place-check-%:
 	@mkdir -p $(CHECKS)/$*
 	@failed=0; \
 	for mode in func bringup shift; do \
-	  DESIGN_NAME=$* RESULTS_DIR=$(BUILD)/$* REPORTS_DIR=$(CHECKS)/$* FLOW_CORNERS=slow \
-	  MACRO_LIBS_SLOW="$(PLACE_LIBS_$*)" SDC_FILE=constraints/$*_$$mode.sdc \
+	  DESIGN_NAME=$* RESULTS_DIR=$(PLACE_DIR_$*) REPORTS_DIR=$(CHECKS)/$* FLOW_CORNERS=slow \
+	  FLOW_VTS="$(GRADE_VTS)" MACRO_LIBS_SLOW="$(PLACE_LIBS_$*)" SDC_FILE=$(PLACE_SDC_$*)_$$mode.sdc \
 	  CHECK_STAGE=8_scan_stitch CHECK_LAYOUT=0 \
 	  $(call place_check,$(CHECKS)/$*/place_$$mode.log) || failed=1; \
 	done; \
-	DESIGN_NAME=$* RESULTS_DIR=$(BUILD)/$* REPORTS_DIR=$(CHECKS)/$* FLOW_CORNERS=slow \
-	MACRO_LIBS_SLOW="$(PLACE_LIBS_$*)" SDC_FILE=constraints/$*_func.sdc \
+	DESIGN_NAME=$* RESULTS_DIR=$(PLACE_DIR_$*) REPORTS_DIR=$(CHECKS)/$* FLOW_CORNERS=slow \
+	FLOW_VTS="$(GRADE_VTS)" MACRO_LIBS_SLOW="$(PLACE_LIBS_$*)" SDC_FILE=$(PLACE_SDC_$*)_func.sdc \
 	CHECK_STAGE=9_detail_place CHECK_LAYOUT=1 \
 	$(call place_check,$(CHECKS)/$*/place_layout.log) || failed=1; \
 	exit $$failed
@@ -120,7 +142,7 @@ equivalence-lane: $(LANE_PLACED)
 # ------------------------------------------------------------------------------
 FLOORPLAN_LEFS        = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
                         $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(SRAM_LEFS) views/cmp_pll.lef \
-                        $(LANE)/views/cmp_lane.lef
+                        $(LANE)/views/cmp_lane.lef $(GRADE_CELL_LEFS)
 FLOORPLAN_CHECK       = scripts/check_floorplan $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef))
 
 check-floorplan: check-floorplan-cmp_lane check-floorplan-surabaya_cmp
@@ -154,20 +176,49 @@ check-floorplan-selftest: $(LANE_PLACED)
 	echo "selftest: floorplan check fails on both broken copies"
 
 # ------------------------------------------------------------------------------
+# Lane signal pins against release 1.1
+# ------------------------------------------------------------------------------
+# A grade drops into release 1.1's chip floorplan, so its lane keeps every
+# signal pin's shape; the supply straps may differ and are only listed.
+LEF_PINS_CHECK        = scripts/compare_lef_pins --macro cmp_lane --reference $(LANE_ECO)/views/cmp_lane.lef
+
+check-lef-pins: $(LANE)/views/cmp_lane.lef
+	@mkdir -p $(CHECKS)
+	$(LEF_PINS_CHECK) --lef $(LANE)/views/cmp_lane.lef > $(CHECKS)/lef_pins.log; \
+	  status=$$?; cat $(CHECKS)/lef_pins.log; exit $$status
+
+# A copy of the lane's abstract with clk's pin shape moved 0.1 um down
+check-lef-pins-selftest: $(LANE)/views/cmp_lane.lef
+	mkdir -p $(CHECKS)/broken_lef
+	awk '/^  PIN clk$$/ { pin = 1 } pin && /^ *RECT / { $$3 = sprintf("%.3f", $$3 - 0.1); $$5 = sprintf("%.3f", $$5 - 0.1); \
+	     print "        " $$0; pin = 0; next } { print }' $(LANE)/views/cmp_lane.lef > $(CHECKS)/broken_lef/cmp_lane.lef
+	@if cmp -s $(LANE)/views/cmp_lane.lef $(CHECKS)/broken_lef/cmp_lane.lef; then \
+	  echo "selftest: the abstract copy is not broken"; exit 1; fi
+	@if $(LEF_PINS_CHECK) --lef $(CHECKS)/broken_lef/cmp_lane.lef > $(CHECKS)/broken_lef/check.log; then \
+	  echo "selftest: the pin check passed a moved clk pin"; exit 1; fi
+	@grep "FAIL pin clk: shapes changed" $(CHECKS)/broken_lef/check.log
+	@echo "selftest: pin check fails on a moved signal pin"
+
+# ------------------------------------------------------------------------------
 # Scan shift simulation of both levels
 # ------------------------------------------------------------------------------
-# The kit ships RVT models only; the LVT ones are the same cells renamed.
+# The kit ships RVT models only; the LVT and SLVT ones are the same cells
+# renamed.
 $(CELL_MODELS)/models.f:
 	mkdir -p $(CELL_MODELS)
 	for group in AO INVBUF OA SEQ SIMPLE; do \
 	  model=$$(ls $(KIT_MODELS)/asap7sc7p5t_$${group}_RVT_TT_*.v) || exit 1; \
 	  cp $$model $(CELL_MODELS)/; \
 	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(CELL_MODELS)/$$(basename $$model | sed 's/RVT/LVT/'); \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(CELL_MODELS)/$$(basename $$model | sed 's/RVT/SLVT/'); \
 	done
 	cp $(KIT_MODELS)/empty.v $(CELL_MODELS)/
 	ls $(CELL_MODELS)/*.v > $@
 
-$(CHECKS)/%/placed.v: $(BUILD)/%/9_detail_place.odb
+$(CHECKS)/cmp_lane/placed.v: $(LANE_PLACED)
+	mkdir -p $(dir $@)
+	$(call write_netlist,$<,$@,$(dir $@)netlist.log)
+$(CHECKS)/surabaya_cmp/placed.v: $(TOP_PLACED)
 	mkdir -p $(dir $@)
 	$(call write_netlist,$<,$@,$(dir $@)netlist.log)
 
@@ -260,7 +311,7 @@ check-xprop-selftest: $(CELL_MODELS)/models.f
 # The flat sessions read the hand-off files alone (netlists, SPEF, PLL views
 # and each mode's constraints), so that what integration receives is what was
 # timed. Only the kit's cell and SRAM views come from the platform.
-FLAT                  = $(BUILD)/flat
+FLAT                  = $(BUILD)/flat$(GRADE_SUFFIX)
 FLAT_MODES            = func bringup shift
 FLAT_INSERTION_PS     = 595
 FLAT_SKEW_PS          = 100
@@ -277,7 +328,8 @@ flat_run              = $(call flat_session,$(1),$(2),$(3),$(FLAT_INPUTS)/cmp_la
 flat-checks: flat-timing flat-timing-selftest check-routed-top check-routed-top-selftest check-vt-mix check-vt-mix-selftest
 
 # The layout is never rebuilt from here: a missing database fails the step.
-# The lane of release 1.1 is the base lane after its ECO.
+# The lane of release 1.1 is the base lane after its ECO; a grade's lane is
+# its own.
 # $(call flat_extraction,LEVEL,DATABASE)
 flat_extraction       = if [ ! $(FLAT)/$(1).spef -nt $(2) ] || [ ! $(FLAT)/$(1).v -nt $(2) ]; then \
                           ( $(call timed,extract $(1),$(call flat_extract,$(2),\
@@ -286,7 +338,7 @@ flat_extraction       = if [ ! $(FLAT)/$(1).spef -nt $(2) ] || [ ! $(FLAT)/$(1).
 
 flat-extract:
 	@mkdir -p $(FLAT)
-	@$(call flat_extraction,cmp_lane,$(LANE_ECO)/18_eco_final.odb)
+	@$(call flat_extraction,cmp_lane,$(RELEASE_LANE_DB))
 	@$(call flat_extraction,surabaya_cmp,$(TOP)/14_final.odb)
 
 flat-timing: handoff-views
@@ -343,8 +395,8 @@ flat-timing-selftest: handoff-views
 # ------------------------------------------------------------------------------
 ROUTED_TOP_LEFS       = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
                         $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
-                        $(SRAM_LEFS) views/cmp_pll.lef $(LANE_ECO)/views/cmp_lane.lef
-ROUTED_TOP_CHECK      = scripts/check_routed_top $(foreach lef,$(ROUTED_TOP_LEFS),--lef $(lef)) --lane-def $(LANE_ECO)/final.def
+                        $(SRAM_LEFS) views/cmp_pll.lef $(RELEASE_LANE)/views/cmp_lane.lef
+ROUTED_TOP_CHECK      = scripts/check_routed_top $(foreach lef,$(ROUTED_TOP_LEFS),--lef $(lef)) --lane-def $(RELEASE_LANE)/final.def
 
 check-routed-top:
 	@mkdir -p $(FLAT)
@@ -391,13 +443,13 @@ VT_MIX_CHECK          = scripts/check_vt_mix --macro cmp_pll --macro fakeram_256
 
 check-vt-mix:
 	@mkdir -p $(FLAT)
-	@$(call timed,vt mix,$(VT_MIX_CHECK) --lane-def $(LANE_ECO)/final.def --top-def $(TOP)/final.def > $(FLAT)/vt_mix.log; \
+	@$(call timed,vt mix,$(VT_MIX_CHECK) --lane-def $(RELEASE_LANE)/final.def --top-def $(TOP)/final.def > $(FLAT)/vt_mix.log; \
 	  status=$$?; cat $(FLAT)/vt_mix.log; exit $$status)
 
 # A copy of the lane with every RVT logic cell turned SLVT
 check-vt-mix-selftest:
 	mkdir -p $(FLAT)/broken_vt
-	sed '/^COMPONENTS/,/^END COMPONENTS/ s/^\(    - [^ ]* [A-Za-z0-9]*_ASAP7_75t_\)R /\1SL /' $(LANE_ECO)/final.def > $(FLAT)/broken_vt/lane.def
+	sed '/^COMPONENTS/,/^END COMPONENTS/ s/^\(    - [^ ]* [A-Za-z0-9]*_ASAP7_75t_\)R /\1SL /' $(RELEASE_LANE)/final.def > $(FLAT)/broken_vt/lane.def
 	@if $(VT_MIX_CHECK) --lane-def $(FLAT)/broken_vt/lane.def --top-def $(TOP)/final.def > $(FLAT)/broken_vt/vt_mix.log; then \
 	  echo "selftest: the Vt check passed an all-SLVT lane"; exit 1; fi
 	@grep -E "^lane .*FAIL" $(FLAT)/broken_vt/vt_mix.log

@@ -8,22 +8,27 @@ include flow/stamps.mk
 # Lane
 # ------------------------------------------------------------------------------
 PYTHON_EXE           ?= python3
-LANE_RTL              = $(shell sed -n 's|^ *"\(rtl/[^"]*\)".*|\1|p' designs/cmp_lane.json)
+LANE_RTL_BASE        := $(shell sed -n 's|^ *"\(rtl/[^"]*\)".*|\1|p' designs/cmp_lane.json)
+LANE_RTL             ?= $(LANE_RTL_BASE)
 LANE_STAMPS           = $(LANE)/stamps
-LANE_SDC              = constraints/cmp_lane_flow.sdc constraints/cmp_lane_ports.sdc
-LANE_VIEW_SDC         = constraints/cmp_lane_views.sdc $(LANE_SDC)
+LANE_FLOW_SDC        ?= constraints/cmp_lane_flow.sdc
+LANE_VIEWS_SDC       ?= constraints/cmp_lane_views.sdc
+LANE_SDC             ?= constraints/cmp_lane_flow.sdc constraints/cmp_lane_ports.sdc
+LANE_VIEW_SDC         = $(LANE_VIEWS_SDC) $(LANE_SDC)
+LANE_ROUTED_STAGE    ?= 12_detail_route
+LANE_ROUTED           = $(LANE)/$(LANE_ROUTED_STAGE).odb
 LANE_CELL_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                         $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-                        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+                        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(GRADE_CELL_LEFS)
 LANE_CELL_GDS         = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
-                        $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+                        $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(GRADE_CELL_GDS)
 LANE_VIEWS            = $(LANE)/views/cmp_lane.lef $(LANE)/views/cmp_lane_slow.lib \
                         $(LANE)/views/cmp_lane_typical.lib $(LANE)/views/cmp_lane_fast.lib
 
 synth-lane: $(LANE)/cmp_lane.v
-place-lane: $(LANE)/9_detail_place.odb $(BUILD)/flow/cmp_lane_placed.png
+place-lane: $(LANE)/9_detail_place.odb $(PICTURES)/cmp_lane_placed.png
 route-lane: $(LANE)/12_detail_route.odb
-final-lane: $(LANE)/final.def $(LANE)/final.gds $(BUILD)/flow/cmp_lane_routed.png
+final-lane: $(LANE)/final.def $(LANE)/final.gds $(PICTURES)/cmp_lane_routed.png
 views-lane: $(LANE_VIEWS)
 lane: final-lane views-lane
 
@@ -33,8 +38,8 @@ lane: final-lane views-lane
 $(LANE)/% $(LANE_ECO)/%: export DESIGN_NAME          = cmp_lane
 $(LANE)/%             : export RESULTS_DIR          = $(LANE)
 $(LANE)/%             : export REPORTS_DIR          = $(LANE)/reports
-$(LANE)/% $(LANE_ECO)/%: export SDC_FILE             = constraints/cmp_lane_flow.sdc
-$(LANE)/% $(LANE_ECO)/%: export VIEW_SDC_FILE        = constraints/cmp_lane_views.sdc
+$(LANE)/% $(LANE_ECO)/%: export SDC_FILE             = $(LANE_FLOW_SDC)
+$(LANE)/% $(LANE_ECO)/%: export VIEW_SDC_FILE        = $(LANE_VIEWS_SDC)
 $(LANE)/%             : export VERILOG_FILES        = $(LANE_RTL)
 $(LANE)/% $(LANE_ECO)/%: export BLACK_BOXES          =
 $(LANE)/% $(LANE_ECO)/%: export MACRO_LEFS           = $(SRAM_LEFS)
@@ -50,6 +55,10 @@ $(LANE)/% $(LANE_ECO)/%: export SCAN_CHAINS          = 0 1 2 3
 $(LANE)/% $(LANE_ECO)/%: export SCAN_EXCLUDE         =
 $(LANE)/% $(LANE_ECO)/%: export PORT_BUFFER          = BUFx4_ASAP7_75t_R
 $(LANE)/% $(LANE_ECO)/%: export SYNTH_HIERARCHICAL   = 0
+$(LANE)/% $(LANE_ECO)/%: export SYNTH_VTS            = $(LANE_SYNTH_VTS)
+$(LANE)/% $(LANE_ECO)/%: export SYNTH_FLOP_VTS       = $(LANE_SYNTH_FLOP_VTS)
+$(LANE)/% $(LANE_ECO)/%: export FLOW_VTS             = $(GRADE_VTS)
+$(LANE)/% $(LANE_ECO)/%: export LANE_GRID            = $(LANE_GRID_SETTINGS)
 $(LANE)/% $(LANE_ECO)/%: export CTS_BUFFERS          = BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 $(LANE)/% $(LANE_ECO)/%: export CTS_ROOT_BUFFER      = BUFx24_ASAP7_75t_R
 $(LANE)/% $(LANE_ECO)/%: export CTS_MAX_SKEW         = 40
@@ -61,7 +70,9 @@ $(LANE)/% $(LANE_ECO)/%: export HOLD_MARGIN          = 15
 $(LANE)/% $(LANE_ECO)/%: export ANTENNA_DIODE        =
 $(LANE)/% $(LANE_ECO)/%: export ANTENNA_MARGIN       = 10
 $(LANE)/% $(LANE_ECO)/%: export VIEW_SUPPLY_LAYERS   = M6
-$(LANE)/% $(LANE_ECO)/%: export FILL_CELLS           = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+$(LANE)/%             : export FILL_SOURCE          = $(LANE_ROUTED_STAGE)
+$(LANE)/%             : export CLOSURE_HOLD_MARGIN  = 5
+$(LANE)/% $(LANE_ECO)/%: export FILL_CELLS           = $(foreach vt,R L $(GRADE_FILL_VTS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                                            DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                                            DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
@@ -75,16 +86,16 @@ lane_stamp            = $(call stage_stamp,$(LANE_STAMPS)/$(1),$(2),$(3))
 
 LANE_LAYOUT_INPUTS    = flow/setup.tcl $(LANE_SDC)
 LANE_LAYOUT_SETTINGS  = DESIGN_NAME SDC_FILE MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST FLOW_CORNERS \
-                        CLOCK_LATENCY_BUDGET CLOCK_SKEW_BUDGET
+                        CLOCK_LATENCY_BUDGET CLOCK_SKEW_BUDGET FLOW_VTS
 LANE_ROUTE_SETTINGS   = $(LANE_LAYOUT_SETTINGS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENT \
                         SETUP_MARGIN HOLD_MARGIN ANTENNA_DIODE ANTENNA_MARGIN
 
-$(eval $(call lane_stamp,synth,$(LANE_RTL) tools/synth.tcl $(LANE_SDC),VERILOG_FILES MACRO_LIBS_SLOW SYNTH_HIERARCHICAL))
+$(eval $(call lane_stamp,synth,$(LANE_RTL) tools/synth.tcl $(LANE_SDC),VERILOG_FILES MACRO_LIBS_SLOW SYNTH_HIERARCHICAL SYNTH_VTS SYNTH_FLOP_VTS))
 $(eval $(call lane_stamp,1_floorplan,$(LANE)/cmp_lane.v $(LANE_LAYOUT_INPUTS) flow/cmp_lane/floorplan.tcl,$(LANE_LAYOUT_SETTINGS)))
 $(eval $(call lane_stamp,2_macros,$(LANE)/1_floorplan.odb $(LANE_LAYOUT_INPUTS) flow/cmp_lane/macros.tcl,$(LANE_LAYOUT_SETTINGS)))
 $(eval $(call lane_stamp,3_pins,$(LANE)/2_macros.odb $(LANE_LAYOUT_INPUTS) flow/cmp_lane/pins.tcl,$(LANE_LAYOUT_SETTINGS)))
 $(eval $(call lane_stamp,4_taps,$(LANE)/3_pins.odb $(LANE_LAYOUT_INPUTS) flow/taps.tcl,$(LANE_LAYOUT_SETTINGS)))
-$(eval $(call lane_stamp,5_pdn,$(LANE)/4_taps.odb $(LANE_LAYOUT_INPUTS) flow/cmp_lane/pdn.tcl,$(LANE_LAYOUT_SETTINGS)))
+$(eval $(call lane_stamp,5_pdn,$(LANE)/4_taps.odb $(LANE_LAYOUT_INPUTS) flow/cmp_lane/pdn.tcl,$(LANE_LAYOUT_SETTINGS) LANE_GRID))
 $(eval $(call lane_stamp,6_scan_swap,$(LANE)/5_pdn.odb $(LANE_LAYOUT_INPUTS) flow/scan_swap.tcl,$(LANE_LAYOUT_SETTINGS) SCAN_EXCLUDE))
 $(eval $(call lane_stamp,7_global_place,$(LANE)/6_scan_swap.odb $(LANE_LAYOUT_INPUTS) flow/global_place.tcl,$(LANE_LAYOUT_SETTINGS) ROUTING_LAYERS PLACE_DENSITY))
 $(eval $(call lane_stamp,8_scan_stitch,$(LANE)/7_global_place.odb $(LANE_LAYOUT_INPUTS) flow/scan_stitch.tcl,$(LANE_LAYOUT_SETTINGS) SCAN_CHAINS))
@@ -92,7 +103,8 @@ $(eval $(call lane_stamp,9_detail_place,$(LANE)/8_scan_stitch.odb $(LANE_LAYOUT_
 $(eval $(call lane_stamp,10_cts,$(LANE)/9_detail_place.odb $(LANE_LAYOUT_INPUTS) flow/cts.tcl,$(LANE_ROUTE_SETTINGS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_HUNG_PINS))
 $(eval $(call lane_stamp,11_global_route,$(LANE)/10_cts.odb $(LANE_LAYOUT_INPUTS) flow/global_route.tcl,$(LANE_ROUTE_SETTINGS)))
 $(eval $(call lane_stamp,12_detail_route,$(LANE)/11_global_route.odb $(LANE_LAYOUT_INPUTS) flow/detail_route.tcl,$(LANE_ROUTE_SETTINGS)))
-$(eval $(call lane_stamp,13_fill,$(LANE)/12_detail_route.odb $(LANE_LAYOUT_INPUTS) flow/fill.tcl,$(LANE_LAYOUT_SETTINGS) FILL_CELLS))
+$(eval $(call lane_stamp,12_closure,$(LANE)/12_detail_route.odb $(LANE_LAYOUT_INPUTS) flow/closure.tcl,$(LANE_ROUTE_SETTINGS) CLOSURE_HOLD_MARGIN))
+$(eval $(call lane_stamp,13_fill,$(LANE_ROUTED) $(LANE_LAYOUT_INPUTS) flow/fill.tcl,$(LANE_LAYOUT_SETTINGS) FILL_CELLS FILL_SOURCE))
 $(eval $(call lane_stamp,14_final,$(LANE)/13_fill.odb $(LANE_LAYOUT_INPUTS) flow/final.tcl,$(LANE_ROUTE_SETTINGS)))
 $(eval $(call lane_stamp,gds,$(LANE)/final.def flow/gds_merge.py,MACRO_LEFS))
 $(eval $(call lane_stamp,views_slow,$(LANE)/14_final.odb $(LANE_LAYOUT_INPUTS) flow/views.tcl $(LANE_VIEW_SDC),$(LANE_LAYOUT_SETTINGS) VIEW_SUPPLY_LAYERS))
@@ -136,6 +148,8 @@ $(LANE)/11_global_route.odb: $(LANE_STAMPS)/11_global_route
 	$(call layout_stage,flow/global_route.tcl,$(LANE)/logs/11_global_route.log)
 $(LANE)/12_detail_route.odb: $(LANE_STAMPS)/12_detail_route
 	$(call layout_stage,flow/detail_route.tcl,$(LANE)/logs/12_detail_route.log)
+$(LANE)/12_closure.odb: $(LANE_STAMPS)/12_closure
+	$(call layout_stage,flow/closure.tcl,$(LANE)/logs/12_closure.log)
 $(LANE)/13_fill.odb: $(LANE_STAMPS)/13_fill
 	$(call layout_stage,flow/fill.tcl,$(LANE)/logs/13_fill.log)
 
@@ -155,13 +169,13 @@ $(LANE)/final.gds: $(LANE_STAMPS)/gds
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
-$(BUILD)/flow/cmp_lane_placed.png: $(LANE_STAMPS)/placed_image
-	mkdir -p $(BUILD)/flow
+$(PICTURES)/cmp_lane_placed.png: $(LANE_STAMPS)/placed_image
+	mkdir -p $(PICTURES)
 	DESIGN_NAME=cmp_lane RESULTS_DIR=$(LANE) MACRO_LEFS="$(SRAM_LEFS)" IMAGE_FILE=$@ \
 	IMAGE_DEF=$(LANE)/9_detail_place.def \
 	  $(call layout_image,flow/image.tcl,$(LANE)/logs/placed_image.log)
-$(BUILD)/flow/cmp_lane_routed.png: $(LANE_STAMPS)/routed_image
-	mkdir -p $(BUILD)/flow
+$(PICTURES)/cmp_lane_routed.png: $(LANE_STAMPS)/routed_image
+	mkdir -p $(PICTURES)
 	DESIGN_NAME=cmp_lane RESULTS_DIR=$(LANE) MACRO_LEFS="$(SRAM_LEFS)" IMAGE_FILE=$@ \
 	IMAGE_DEF=$(LANE)/final.def IMAGE_LAYERS="M1 M2 M3 M4 M5 M6" IMAGE_NETS="Signal Clock Power Ground" \
 	  $(call layout_image,flow/image.tcl,$(LANE)/logs/routed_image.log)

@@ -15,7 +15,8 @@ ECO_PATCH             = eco/release_1.1.patch
 ECO_COPIED            = rtl tb sim model tests designs design.json
 BASE_SUMS             = eco/release_1.0.sums
 LANE_ECO_STAMPS       = $(LANE_ECO)/stamps
-LANE_ECO_RTL          = $(addprefix $(ECO_SOURCE)/,$(LANE_RTL))
+LANE_ECO_RTL          = $(addprefix $(ECO_SOURCE)/,$(LANE_RTL_BASE))
+TOP_ECO_RTL           = $(addprefix $(ECO_SOURCE)/,$(RTL))
 LANE_ECO_VIEWS        = $(LANE_ECO)/views/cmp_lane.lef $(LANE_ECO)/views/cmp_lane_slow.lib \
                         $(LANE_ECO)/views/cmp_lane_typical.lib $(LANE_ECO)/views/cmp_lane_fast.lib
 ECO_LIBERTY           = $(foreach group,AO OA SIMPLE,$(foreach vt,RVT LVT,$(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
@@ -47,7 +48,7 @@ $(ECO_SOURCE)/design.json: $(ECO)/stamps/source
 	patch -s -p1 -d $(ECO_SOURCE) < $(ECO_PATCH)
 	scripts/eco_design_files --copy $(ECO_SOURCE) design.json designs/cmp_lane.json
 
-$(LANE_ECO_RTL): $(ECO_SOURCE)/design.json ;
+$(sort $(LANE_ECO_RTL) $(TOP_ECO_RTL)): $(ECO_SOURCE)/design.json ;
 
 # ------------------------------------------------------------------------------
 # Base

@@ -3,7 +3,12 @@
 # ==============================================================================
 
 source flow/setup.tcl
-read_stage 12_detail_route
+# The routed stage is 12_detail_route unless a closure stage follows it.
+if {[info exists ::env(FILL_SOURCE)] && $::env(FILL_SOURCE) ne ""} {
+    read_stage $::env(FILL_SOURCE)
+} else {
+    read_stage 12_detail_route
+}
 
 # ------------------------------------------------------------------------------
 # Fill

@@ -2,7 +2,7 @@
 # handoff.mk                        Hand-off views and the full sign-off
 # ==============================================================================
 
-HANDOFF               = $(BUILD)/handoff
+HANDOFF               = $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_LOGS          = $(FLAT)/handoff
 HANDOFF_MODES         = func bringup shift
 HANDOFF_BROKEN        = $(FLAT)/handoff_selftest
@@ -13,7 +13,7 @@ HANDOFF_LIBS_FF_LANE  = $(SRAM_LIBS)
 HANDOFF_LIBS_SS_TOP   = $(HANDOFF)/cmp_pll_ss.lib $(HANDOFF)/cmp_lane_slow.lib
 HANDOFF_LIBS_FF_TOP   = $(HANDOFF)/cmp_pll_ff.lib $(HANDOFF)/cmp_lane_fast.lib
 
-.PHONY: handoff handoff-views handoff-sdc-selftest signoff signoff-levels
+.PHONY: handoff handoff-views handoff-sdc-selftest signoff signoff-levels signoff-grade
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -29,26 +29,30 @@ handoff: handoff-views handoff-sdc-selftest flat-timing
 	ls -l $(HANDOFF)
 
 # Release 1.1 hands off the lane after its ECO and the top's GDS with that
-# lane; the top's netlist and parasitics are those of the base.
-handoff-views: eco flat-extract
+# lane; the top's netlist and parasitics are those of the base. A grade hands
+# off its own two levels.
+handoff-views: $(RELEASE_BUILD) flat-extract
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
-	cp $(TOP_ECO)/final.gds               $(HANDOFF)/surabaya_cmp.gds
+	cp $(RELEASE_TOP_GDS)                 $(HANDOFF)/surabaya_cmp.gds
 	cp $(FLAT)/surabaya_cmp.v             $(HANDOFF)/surabaya_cmp.v
 	cp $(FLAT)/surabaya_cmp.spef          $(HANDOFF)/surabaya_cmp.spef
-	cp $(LANE_ECO)/views/cmp_lane.lef     $(HANDOFF)/
-	cp $(LANE_ECO)/views/cmp_lane_*.lib   $(HANDOFF)/
+	cp $(RELEASE_LANE)/views/cmp_lane.lef $(HANDOFF)/
+	cp $(RELEASE_LANE)/views/cmp_lane_*.lib $(HANDOFF)/
 	cp $(FLAT)/cmp_lane.v                 $(HANDOFF)/cmp_lane.v
-	cp $(LANE_ECO)/final.gds              $(HANDOFF)/cmp_lane.gds
+	cp $(RELEASE_LANE)/final.gds          $(HANDOFF)/cmp_lane.gds
 	cp $(FLAT)/cmp_lane.spef              $(HANDOFF)/cmp_lane.spef
-	cp views/cmp_pll.lef views/cmp_pll_*.lib $(HANDOFF)/
+	cp views/cmp_pll.lef                  $(HANDOFF)/
+	for corner in ss tt ff; do cp $(PLL_VIEWS)_$$corner.lib $(HANDOFF)/cmp_pll_$$corner.lib || exit 1; done
 	@for level in cmp_lane surabaya_cmp; do \
 	  for mode in $(HANDOFF_MODES); do \
 	    case $$level in \
-	      cmp_lane) database=$(LANE_ECO)/18_eco_final.odb; ss="$(HANDOFF_LIBS_SS_LANE)"; ff="$(HANDOFF_LIBS_FF_LANE)";; \
-	      *)        database=$(TOP)/14_final.odb;  ss="$(HANDOFF_LIBS_SS_TOP)"; ff="$(HANDOFF_LIBS_FF_TOP)";; \
+	      cmp_lane) database=$(RELEASE_LANE_DB); sdc=$(LANE_MODE_SDC)_$$mode.sdc; \
+	                ss="$(HANDOFF_LIBS_SS_LANE)"; ff="$(HANDOFF_LIBS_FF_LANE)";; \
+	      *)        database=$(TOP)/14_final.odb; sdc=$(TOP_MODE_SDC)_$$mode.sdc; \
+	                ss="$(HANDOFF_LIBS_SS_TOP)"; ff="$(HANDOFF_LIBS_FF_TOP)";; \
 	    esac; \
-	    $(call handoff_sdc,$$level,$$database,$(HANDOFF)/$$level.spef,constraints/$${level}_$$mode.sdc,$$ss,$$ff,\
+	    $(call handoff_sdc,$$level,$$database,$(HANDOFF)/$$level.spef,$$sdc,$$ss,$$ff,\
 	      $(HANDOFF)/$${level}_$$mode.sdc,$(HANDOFF_LOGS)/write_$${level}_$$mode.log) || exit 1; \
 	  done; \
 	done
@@ -90,9 +94,13 @@ handoff-sdc-selftest: handoff-views
 # the lane's ECO makes release 1.1, and the sign-off command runs on the lane
 # and then on the top, whose levels check reads the lane's report. The
 # project's own checks follow. Each step runs even when an earlier one fails.
-signoff-levels: eco
-	signoff run signoff/cmp_lane_eco.toml
-	signoff run signoff/surabaya_cmp_eco.toml
+signoff-levels: $(RELEASE_BUILD)
+	signoff run signoff/$(SIGNOFF_LANE).toml
+	signoff run signoff/$(SIGNOFF_TOP).toml
 
 signoff:
-	$(MAKE) -k signoff-levels checks checks-eco flat-checks handoff
+	$(MAKE) -k signoff-levels checks checks-eco flat-checks handoff signoff-grades
+
+# A grade's sign-off, made by "make grade-1300-signoff-grade"
+signoff-grade:
+	$(MAKE) -k signoff-levels grade-checks flat-checks handoff

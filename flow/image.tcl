@@ -23,6 +23,7 @@ dict for {name value} $defaults {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach abstract $::env(MACRO_LEFS) {
     read_lef $abstract
 }

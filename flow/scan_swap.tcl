@@ -21,11 +21,12 @@ if {$enable_net eq "NULL"} {
 # ------------------------------------------------------------------------------
 # Swap
 # ------------------------------------------------------------------------------
-# Synthesis maps registers to DFFHQNx1..3, whose twins SDFHx1..3 have the same
-# QN output. The new cell takes the old name and placement group, so that
-# registers still pair by name with the RTL and keep their guide. The
-# synchronizers use DFFASRHQNx1, which has no scan twin, and flops named in
-# SCAN_EXCLUDE stay plain too, so that no chain ends on a synchronizer.
+# Synthesis maps registers to DFFHQNx1..3, whose twins SDFHx1..3 of the same
+# threshold have the same QN output. The new cell takes the old name and
+# placement group, so that registers still pair by name with the RTL and keep
+# their guide. The synchronizers use DFFASRHQNx1, which has no scan twin, and
+# flops named in SCAN_EXCLUDE stay plain too, so that no chain ends on a
+# synchronizer.
 set excluded {}
 if {[info exists ::env(SCAN_EXCLUDE)]} {
     set excluded $::env(SCAN_EXCLUDE)
@@ -44,7 +45,7 @@ set swapped 0
 set kept    0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_R$} $master -> size]} {
+    if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
         continue
     }
     set name [$inst getName]
@@ -60,7 +61,7 @@ foreach inst [$block getInsts] {
     set group [$inst getGroup]
     odb::dbInst_destroy $inst
 
-    set scan [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_R] $name]
+    set scan [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
     dict for {pin net} $nets {
         if {$net ne "NULL"} {
             [$scan findITerm $pin] connect $net

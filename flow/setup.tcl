@@ -11,16 +11,21 @@ file mkdir $reports
 # ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
-# Setup is judged at SS (0.63 V, 100 C) and hold at FF. Flops and clock buffers
-# are RVT, logic RVT or LVT.
+# Setup is judged at SS (0.63 V, 100 C) and hold at FF. Clock buffers are
+# RVT; logic takes the thresholds of FLOW_VTS (RVT and LVT unless set), and
+# flops keep the threshold that synthesis gave them.
 # FLOW_CORNERS names the corners of a session; views take one at a time.
 set corners   $::env(FLOW_CORNERS)
 set kit_tags  {slow SS typical TT fast FF}
+set flow_vts  {RVT LVT}
+if {[info exists ::env(FLOW_VTS)] && $::env(FLOW_VTS) ne ""} {
+    set flow_vts $::env(FLOW_VTS)
+}
 define_corners {*}$corners
 set nldm $platform/lib/NLDM
 foreach corner $corners {
     set tag [dict get $kit_tags $corner]
-    foreach vt {RVT LVT} {
+    foreach vt $flow_vts {
         read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
         read_liberty -corner $corner $nldm/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
         foreach group {SIMPLE AO OA} {

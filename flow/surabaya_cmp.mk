@@ -9,24 +9,31 @@ include flow/stamps.mk
 # ------------------------------------------------------------------------------
 PYTHON_EXE           ?= python3
 TOP_STAMPS            = $(TOP)/stamps
-TOP_SDC               = constraints/surabaya_cmp_flow.sdc constraints/surabaya_cmp_func.sdc \
+TOP_RTL              ?= $(RTL)
+TOP_FLOW_SDC         ?= constraints/surabaya_cmp_flow.sdc
+TOP_SDC              ?= constraints/surabaya_cmp_flow.sdc constraints/surabaya_cmp_func.sdc \
                         constraints/surabaya_cmp_ports.sdc
+TOP_ROUTED_STAGE     ?= 12_detail_route
+TOP_ROUTED            = $(TOP)/$(TOP_ROUTED_STAGE).odb
+PLL_VIEWS            ?= views/cmp_pll
+LANE_CONFIG          ?= cmp_lane
+PLL_POWER            ?= 3.0
 TOP_MACRO_LEFS        = views/cmp_pll.lef $(LANE)/views/cmp_lane.lef
-TOP_MACRO_LIBS        = views/cmp_pll_ss.lib views/cmp_pll_ff.lib \
+TOP_MACRO_LIBS        = $(PLL_VIEWS)_ss.lib $(PLL_VIEWS)_ff.lib \
                         $(LANE)/views/cmp_lane_slow.lib $(LANE)/views/cmp_lane_fast.lib
 TOP_CELL_LEFS         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                         $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-                        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+                        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(GRADE_CELL_LEFS)
 TOP_CELL_GDS          = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
-                        $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+                        $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(GRADE_CELL_GDS)
 LANE_VIEWS           ?= $(LANE)/views/cmp_lane.lef $(LANE)/views/cmp_lane_slow.lib \
                         $(LANE)/views/cmp_lane_typical.lib $(LANE)/views/cmp_lane_fast.lib
 
 synth-top: $(TOP)/surabaya_cmp.v
-place-top: $(TOP)/9_detail_place.odb $(BUILD)/flow/surabaya_cmp_placed.png
+place-top: $(TOP)/9_detail_place.odb $(PICTURES)/surabaya_cmp_placed.png
 route-top: $(TOP)/12_detail_route.odb
 final-top: $(TOP)/final.def $(TOP)/final.gds $(TOP)/reports/final_ir.txt $(TOP)/reports/final_levels.txt \
-           $(BUILD)/flow/surabaya_cmp_routed.png
+           $(PICTURES)/surabaya_cmp_routed.png
 top: final-top
 
 .PHONY: synth-top place-top route-top final-top top
@@ -34,13 +41,13 @@ top: final-top
 $(TOP)/%: export DESIGN_NAME          = surabaya_cmp
 $(TOP)/%: export RESULTS_DIR          = $(TOP)
 $(TOP)/%: export REPORTS_DIR          = $(TOP)/reports
-$(TOP)/%: export SDC_FILE             = constraints/surabaya_cmp_flow.sdc
-$(TOP)/%: export VERILOG_FILES        = $(RTL)
+$(TOP)/%: export SDC_FILE             = $(TOP_FLOW_SDC)
+$(TOP)/%: export VERILOG_FILES        = $(TOP_RTL)
 $(TOP)/%: export BLACK_BOXES          = cmp_lane cmp_pll
 $(TOP)/%: export MACRO_LEFS           = $(TOP_MACRO_LEFS)
-$(TOP)/%: export MACRO_LIBS_SLOW      = views/cmp_pll_ss.lib $(LANE)/views/cmp_lane_slow.lib
-$(TOP)/%: export MACRO_LIBS_FAST      = views/cmp_pll_ff.lib $(LANE)/views/cmp_lane_fast.lib
-$(TOP)/%: export MACRO_LIBS_TYPICAL   = views/cmp_pll_tt.lib $(LANE)/views/cmp_lane_typical.lib
+$(TOP)/%: export MACRO_LIBS_SLOW      = $(PLL_VIEWS)_ss.lib $(LANE)/views/cmp_lane_slow.lib
+$(TOP)/%: export MACRO_LIBS_FAST      = $(PLL_VIEWS)_ff.lib $(LANE)/views/cmp_lane_fast.lib
+$(TOP)/%: export MACRO_LIBS_TYPICAL   = $(PLL_VIEWS)_tt.lib $(LANE)/views/cmp_lane_typical.lib
 $(TOP)/%: export FLOW_CORNERS         = slow fast
 $(TOP)/%: export ROUTING_LAYERS       = M2-M7
 $(TOP)/%: export CLOCK_ROUTING_LAYERS = M4-M7
@@ -51,6 +58,9 @@ $(TOP)/%: export SCAN_CHAINS          = 16 17 18 19
 # flops stay off the chains, which run on the core clock.
 $(TOP)/%: export SCAN_EXCLUDE         = u_clock_control.*
 $(TOP)/%: export SYNTH_HIERARCHICAL   = 1
+$(TOP)/%: export SYNTH_VTS            = $(TOP_SYNTH_VTS)
+$(TOP)/%: export SYNTH_FLOP_VTS       = $(TOP_SYNTH_FLOP_VTS)
+$(TOP)/%: export FLOW_VTS             = $(GRADE_VTS)
 # The lanes' clock pins are hung on the core tree by its own stage script.
 $(TOP)/%: export CTS_BUFFERS          = BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 $(TOP)/%: export CTS_ROOT_BUFFER      = BUFx24_ASAP7_75t_R
@@ -65,8 +75,11 @@ $(TOP)/%: export ANTENNA_MARGIN       = 10
 # The lanes' views carry no power: the drop analysis takes the lane's own
 # sign-off figure, or the planned one before there is any.
 $(TOP)/%: export LANE_POWER_MW        = 25
-$(TOP)/%: export LANE_SIGNOFF_REPORT  = $(BUILD)/signoff/cmp_lane/report.json
-$(TOP)/%: export FILL_CELLS           = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+$(TOP)/%: export LANE_SIGNOFF_REPORT  = $(BUILD)/signoff/$(LANE_CONFIG)/report.json
+$(TOP)/%: export PLL_POWER_MW         = $(PLL_POWER)
+$(TOP)/%: export FILL_SOURCE          = $(TOP_ROUTED_STAGE)
+$(TOP)/%: export CLOSURE_HOLD_MARGIN  = 5
+$(TOP)/%: export FILL_CELLS           = $(foreach vt,R L $(GRADE_FILL_VTS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                                           DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                                           DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
@@ -75,14 +88,14 @@ $(TOP)/%: export FILL_CELLS           = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(v
 # ------------------------------------------------------------------------------
 # Every layout stage reads the constraints and the macros' timing views.
 TOP_SESSION           = flow/setup.tcl $(TOP_SDC) $(TOP_MACRO_LIBS)
-TOP_LAYOUT_SETTINGS   = DESIGN_NAME SDC_FILE MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST FLOW_CORNERS
+TOP_LAYOUT_SETTINGS   = DESIGN_NAME SDC_FILE MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST FLOW_CORNERS FLOW_VTS
 TOP_ROUTE_SETTINGS    = $(TOP_LAYOUT_SETTINGS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENT \
                         SETUP_MARGIN HOLD_MARGIN ANTENNA_DIODE ANTENNA_MARGIN
 
 # $(call top_stamp,STAGE,INPUTS,SETTINGS)
 top_stamp             = $(call stage_stamp,$(TOP_STAMPS)/$(1),$(2),$(3))
 
-$(eval $(call top_stamp,synth,$(RTL) $(LANE_VIEWS) tools/synth.tcl views/cmp_pll_ss.lib $(TOP_SDC),VERILOG_FILES BLACK_BOXES SDC_FILE MACRO_LIBS_SLOW SYNTH_HIERARCHICAL))
+$(eval $(call top_stamp,synth,$(TOP_RTL) $(LANE_VIEWS) tools/synth.tcl $(PLL_VIEWS)_ss.lib $(TOP_SDC),VERILOG_FILES BLACK_BOXES SDC_FILE MACRO_LIBS_SLOW SYNTH_HIERARCHICAL SYNTH_VTS SYNTH_FLOP_VTS))
 $(eval $(call top_stamp,1_floorplan,$(TOP)/surabaya_cmp.v $(TOP_SESSION) $(TOP_MACRO_LEFS) flow/surabaya_cmp/floorplan.tcl,$(TOP_LAYOUT_SETTINGS)))
 $(eval $(call top_stamp,2_macros,$(TOP)/1_floorplan.odb $(TOP_SESSION) flow/surabaya_cmp/macros.tcl,$(TOP_LAYOUT_SETTINGS)))
 $(eval $(call top_stamp,3_pins,$(TOP)/2_macros.odb $(TOP_SESSION) flow/surabaya_cmp/pins.tcl,$(TOP_LAYOUT_SETTINGS)))
@@ -95,9 +108,10 @@ $(eval $(call top_stamp,9_detail_place,$(TOP)/8_scan_stitch.odb $(TOP_SESSION) f
 $(eval $(call top_stamp,10_cts,$(TOP)/9_detail_place.odb $(TOP_SESSION) flow/surabaya_cmp/cts.tcl,$(TOP_ROUTE_SETTINGS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_LANE_BUFFERS))
 $(eval $(call top_stamp,11_global_route,$(TOP)/10_cts.odb $(TOP_SESSION) flow/global_route.tcl,$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stamp,12_detail_route,$(TOP)/11_global_route.odb $(TOP_SESSION) flow/detail_route.tcl,$(TOP_ROUTE_SETTINGS)))
-$(eval $(call top_stamp,13_fill,$(TOP)/12_detail_route.odb $(TOP_SESSION) flow/fill.tcl,$(TOP_LAYOUT_SETTINGS) FILL_CELLS))
+$(eval $(call top_stamp,12_closure,$(TOP)/12_detail_route.odb $(TOP_SESSION) flow/closure.tcl,$(TOP_ROUTE_SETTINGS) CLOSURE_HOLD_MARGIN))
+$(eval $(call top_stamp,13_fill,$(TOP_ROUTED) $(TOP_SESSION) flow/fill.tcl,$(TOP_LAYOUT_SETTINGS) FILL_CELLS FILL_SOURCE))
 $(eval $(call top_stamp,14_final,$(TOP)/13_fill.odb $(TOP_SESSION) flow/final.tcl,$(TOP_ROUTE_SETTINGS)))
-$(eval $(call top_stamp,power,$(TOP)/14_final.odb $(TOP)/bumps.csv $(TOP)/sources.csv $(TOP_SESSION) views/cmp_pll_tt.lib $(LANE)/views/cmp_lane_typical.lib flow/surabaya_cmp/power.tcl $(wildcard $(BUILD)/signoff/cmp_lane/report.json),$(TOP_LAYOUT_SETTINGS) MACRO_LIBS_TYPICAL LANE_POWER_MW LANE_SIGNOFF_REPORT))
+$(eval $(call top_stamp,power,$(TOP)/14_final.odb $(TOP)/bumps.csv $(TOP)/sources.csv $(TOP_SESSION) $(PLL_VIEWS)_tt.lib $(LANE)/views/cmp_lane_typical.lib flow/surabaya_cmp/power.tcl $(wildcard $(BUILD)/signoff/$(LANE_CONFIG)/report.json),$(TOP_LAYOUT_SETTINGS) MACRO_LIBS_TYPICAL LANE_POWER_MW LANE_SIGNOFF_REPORT PLL_POWER_MW))
 $(eval $(call top_stamp,levels,$(TOP)/14_final.odb $(TOP_SESSION) $(LANE)/views/cmp_lane_typical.lib flow/surabaya_cmp/levels.tcl,$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stamp,gds,$(TOP)/final.def $(LANE)/final.gds flow/gds_merge.py,MACRO_LEFS))
 $(eval $(call top_stamp,placed_image,$(TOP)/9_detail_place.def flow/image.tcl,MACRO_LEFS))
@@ -138,6 +152,8 @@ $(TOP)/11_global_route.odb: $(TOP_STAMPS)/11_global_route
 	$(call layout_stage,flow/global_route.tcl,$(TOP)/logs/11_global_route.log)
 $(TOP)/12_detail_route.odb: $(TOP_STAMPS)/12_detail_route
 	$(call layout_stage,flow/detail_route.tcl,$(TOP)/logs/12_detail_route.log)
+$(TOP)/12_closure.odb: $(TOP_STAMPS)/12_closure
+	$(call layout_stage,flow/closure.tcl,$(TOP)/logs/12_closure.log)
 $(TOP)/13_fill.odb: $(TOP_STAMPS)/13_fill
 	$(call layout_stage,flow/fill.tcl,$(TOP)/logs/13_fill.log)
 
@@ -165,13 +181,13 @@ $(TOP)/final.gds: $(TOP_STAMPS)/gds
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
-$(BUILD)/flow/surabaya_cmp_placed.png: $(TOP_STAMPS)/placed_image
-	mkdir -p $(BUILD)/flow
+$(PICTURES)/surabaya_cmp_placed.png: $(TOP_STAMPS)/placed_image
+	mkdir -p $(PICTURES)
 	DESIGN_NAME=surabaya_cmp RESULTS_DIR=$(TOP) MACRO_LEFS="$(TOP_MACRO_LEFS)" IMAGE_FILE=$@ \
 	IMAGE_DEF=$(TOP)/9_detail_place.def \
 	  $(call layout_image,flow/image.tcl,$(TOP)/logs/placed_image.log)
-$(BUILD)/flow/surabaya_cmp_routed.png: $(TOP_STAMPS)/routed_image
-	mkdir -p $(BUILD)/flow
+$(PICTURES)/surabaya_cmp_routed.png: $(TOP_STAMPS)/routed_image
+	mkdir -p $(PICTURES)
 	DESIGN_NAME=surabaya_cmp RESULTS_DIR=$(TOP) MACRO_LEFS="$(TOP_MACRO_LEFS)" IMAGE_FILE=$@ \
 	IMAGE_DEF=$(TOP)/final.def IMAGE_LAYERS="M1 M2 M3 M4 M5 M6 M7 M8 M9" \
 	IMAGE_NETS="Signal Clock Power Ground" \

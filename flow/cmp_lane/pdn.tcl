@@ -20,11 +20,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and the M6 straps are its VDD and VSS pins at the top level. The lane's share
 # of the drop is 0.3 %: at 5.4 um a row end beside a memory, with its rail's
 # nearest via 2.4 um away, dropped 0.5 %, and the context memories 0.8 %.
+# A grade may set other strap widths and spacings in LANE_GRID.
+set straps [dict create m5_width 0.120 m5_spacing 0.072 m5_offset 0.300 \
+                        m6_width 0.288 m6_spacing 0.096 m6_offset 0.513]
+if {[info exists ::env(LANE_GRID)] && $::env(LANE_GRID) ne ""} {
+    set straps [dict merge $straps $::env(LANE_GRID)]
+}
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 1.8 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 1.8 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width [dict get $straps m5_width] -spacing [dict get $straps m5_spacing] \
+    -pitch 1.8 -offset [dict get $straps m5_offset]
+add_pdn_stripe -grid core -layer M6 -width [dict get $straps m6_width] -spacing [dict get $straps m6_spacing] \
+    -pitch 1.8 -offset [dict get $straps m6_offset]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -30,7 +30,7 @@ if {[file exists $lane_report]} {
     regexp {"power_mw": ([-+.e\d]+)} [read $file] -> lane_mw
     close $file
 }
-set macro_mw [dict create cmp_lane $lane_mw cmp_pll 3.0]
+set macro_mw [dict create cmp_lane $lane_mw cmp_pll $::env(PLL_POWER_MW)]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $macro_mw $master]} {

@@ -1,0 +1,102 @@
+# ==============================================================================
+# closure.tcl                       Timing ECO on the routed database
+# ==============================================================================
+
+source flow/setup.tcl
+read_stage 12_detail_route
+
+set block [ord::get_db_block]
+
+lassign [split $::env(ROUTING_LAYERS) -] bottom top
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)
+
+# ------------------------------------------------------------------------------
+# Routed timing
+# ------------------------------------------------------------------------------
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage closure_before
+
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Only real misses are repaired here, against a small hold margin for the
+# flat timing of the block. Every cell that repair neither adds nor resizes
+# keeps its place and wires.
+repair_timing -setup -setup_margin 0
+repair_timing -hold  -hold_margin  $::env(CLOSURE_HOLD_MARGIN)
+
+set changed {}
+set file [open $reports/closure_changes.txt w]
+foreach inst [$block getInsts] {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+        puts $file "added   $name $master"
+        dict set changed $name 1
+    } elseif {[dict get $masters $name] ne $master} {
+        puts $file "resized $name [dict get $masters $name] $master"
+        dict set changed $name 1
+    }
+}
+close $file
+puts "closure: [dict size $changed] cells added or resized"
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Routes of the changed nets
+# ------------------------------------------------------------------------------
+set rerouted 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    foreach pin [$net getITerms] {
+        if {[dict exists $changed [[$pin getInst] getName]]} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+            break
+        }
+    }
+}
+puts "closure: $rerouted nets rerouted"
+
+if {[dict size $changed] > 0} {
+    global_route -congestion_report_file $reports/closure_congestion.rpt
+    detailed_route -output_drc $reports/closure_route_drc.rpt \
+                   -bottom_routing_layer $bottom \
+                   -top_routing_layer $top \
+                   -verbose 1
+    set antennas [check_antennas -report_file $reports/closure_antennas.txt]
+    if {$antennas > 0} {
+        repair_antennas {*}$::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+        detailed_route -output_drc $reports/closure_route_drc.rpt \
+                       -bottom_routing_layer $bottom \
+                       -top_routing_layer $top \
+                       -verbose 1
+    }
+}
+
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage closure_after
+
+write_stage 12_closure

@@ -1,0 +1,81 @@
+# ==============================================================================
+# grade_1300.mk                     Settings of the 1.3 GHz grade
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Folders
+# ------------------------------------------------------------------------------
+# The grade builds beside release 1.0's base and release 1.1, which never read
+# these folders.
+GRADE_SUFFIX          = _1300
+LANE                  = $(BUILD)/cmp_lane_1300
+TOP                   = $(BUILD)/surabaya_cmp_1300
+PICTURES              = $(BUILD)/flow_1300
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+# The function of release 1.1: the patched copy of the sources that the 1.1
+# build makes.
+LANE_RTL              = $(addprefix $(ECO_SOURCE)/,$(shell sed -n 's|^ *"\(rtl/[^"]*\)".*|\1|p' designs/cmp_lane.json))
+TOP_RTL               = $(addprefix $(ECO_SOURCE)/,$(RTL))
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+LANE_MODE_SDC         = constraints/cmp_lane_1300
+TOP_MODE_SDC          = constraints/surabaya_cmp_1300
+LANE_FLOW_SDC         = constraints/cmp_lane_1300_flow.sdc
+LANE_VIEWS_SDC        = constraints/cmp_lane_1300_views.sdc
+LANE_SDC              = constraints/cmp_lane_1300_flow.sdc constraints/grade_1300.sdc \
+                        constraints/cmp_lane_flow.sdc constraints/cmp_lane_ports.sdc
+TOP_FLOW_SDC          = constraints/surabaya_cmp_1300_flow.sdc
+TOP_SDC               = constraints/surabaya_cmp_1300_flow.sdc constraints/grade_1300.sdc \
+                        constraints/surabaya_cmp_flow.sdc constraints/surabaya_cmp_func.sdc \
+                        constraints/surabaya_cmp_ports.sdc
+
+# ------------------------------------------------------------------------------
+# Thresholds
+# ------------------------------------------------------------------------------
+# Layout may use SLVT at both levels. The lane's synthesis maps to all three,
+# flops included; the top's keeps RVT and LVT, since its paths close at
+# placement without SLVT.
+GRADE_VTS             = RVT LVT SLVT
+GRADE_CELL_LEFS       = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+GRADE_CELL_GDS        = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GRADE_FILL_VTS        = SL
+LANE_SYNTH_VTS        = RVT LVT SLVT
+LANE_SYNTH_FLOP_VTS   = RVT LVT SLVT
+TOP_SYNTH_VTS         = RVT LVT
+TOP_SYNTH_FLOP_VTS    = RVT
+
+# ------------------------------------------------------------------------------
+# Lane grid
+# ------------------------------------------------------------------------------
+LANE_GRID_SETTINGS    =
+
+# ------------------------------------------------------------------------------
+# Closure
+# ------------------------------------------------------------------------------
+# A timing ECO on each routed database comes before the fill.
+LANE_ROUTED_STAGE     = 12_closure
+TOP_ROUTED_STAGE      = 12_closure
+
+# ------------------------------------------------------------------------------
+# PLL and power
+# ------------------------------------------------------------------------------
+PLL_VIEWS             = views/cmp_pll_1300
+PLL_POWER             = 3.55
+LANE_CONFIG           = cmp_lane_1300
+
+# ------------------------------------------------------------------------------
+# Sign-off and hand-off
+# ------------------------------------------------------------------------------
+SIGNOFF_LANE          = cmp_lane_1300
+SIGNOFF_TOP           = surabaya_cmp_1300
+EARLY_LANE            = cmp_lane_1300
+EARLY_TOP             = surabaya_cmp_1300
+RELEASE_LANE          = $(LANE)
+RELEASE_LANE_DB       = $(LANE)/14_final.odb
+RELEASE_TOP_GDS       = $(TOP)/final.gds
+RELEASE_BUILD         = lane top

@@ -1,0 +1,34 @@
+# ==============================================================================
+# grades.mk                         Builds and checks of the speed grades
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Grades
+# ------------------------------------------------------------------------------
+# Each grade is the function of release 1.1 laid out again for a faster core
+# clock, in folders of its own. "make grade-1300-TARGET" makes TARGET of the
+# 1.3 GHz grade, with its settings from flow/grade_1300.mk.
+GRADES                = 1300
+GRADE_FOLDERS         = $(foreach grade,$(GRADES),$(addprefix $(BUILD)/,\
+                          cmp_lane_$(grade) surabaya_cmp_$(grade) flow_$(grade) \
+                          checks_$(grade) flat_$(grade) handoff_$(grade)))
+
+.PHONY: grades signoff-grades $(addprefix grade-,$(GRADES))
+
+grade-%: eco-source
+	$(MAKE) --no-print-directory GRADE=$(firstword $(subst -, ,$*)) \
+	  $(if $(findstring -,$*),$(patsubst $(firstword $(subst -, ,$*))-%,%,$*),lane top)
+
+grades: $(addprefix grade-,$(GRADES))
+
+# ------------------------------------------------------------------------------
+# Sign-off of each grade
+# ------------------------------------------------------------------------------
+# The grade's levels, its own checks, flat timing and its hand-off, each run
+# even when an earlier one fails.
+signoff-grades: $(addsuffix -signoff-grade,$(addprefix grade-,$(GRADES)))
+
+# CI places each grade's levels, checks their constraints and runs the
+# early sign-off on them.
+grade-ci: $(addsuffix -place-checks,$(addprefix grade-,$(GRADES))) \
+          $(addsuffix -early,$(addprefix grade-,$(GRADES)))
