@@ -52,7 +52,11 @@ TOP_SYNTH_FLOP_VTS    = RVT
 # ------------------------------------------------------------------------------
 # Lane grid
 # ------------------------------------------------------------------------------
-LANE_GRID_SETTINGS    =
+# The context SRAMs drop most, through the M5 straps that reach their M4
+# pins. Straps of 0.216 um in place of 0.120 take the lane from 0.289% to
+# 0.178% at 1.3 GHz; wider M6 straps gave nothing more, so the lane's supply
+# pins stay release 1.1's.
+LANE_GRID_SETTINGS    = m5_width 0.216
 
 # ------------------------------------------------------------------------------
 # Closure
