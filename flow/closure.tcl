@@ -23,78 +23,90 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Repair
+# Repair and routes of the changed cells
 # ------------------------------------------------------------------------------
-# Only real misses are repaired here, against a small hold margin for the
-# flat timing of the block. Every cell that repair neither adds nor resizes
-# keeps its place and wires.
-repair_timing -setup -setup_margin 0
-repair_timing -hold  -hold_margin  $::env(CLOSURE_HOLD_MARGIN)
+# Every cell that repair neither adds nor resizes keeps its place and wires.
+# The cells that a round changes are legalized with the others locked, and
+# the nets on their pins are routed again.
+set changes [open $reports/closure_changes.txt w]
 
-set changed {}
-set file [open $reports/closure_changes.txt w]
-foreach inst [$block getInsts] {
-    set name   [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $masters $name]} {
-        puts $file "added   $name $master"
-        dict set changed $name 1
-    } elseif {[dict get $masters $name] ne $master} {
-        puts $file "resized $name [dict get $masters $name] $master"
-        dict set changed $name 1
+proc reroute_changes {round} {
+    set block [ord::get_db_block]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name   [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $::masters $name]} {
+            puts $::changes "$round added   $name $master"
+            dict set changed $name 1
+        } elseif {[dict get $::masters $name] ne $master} {
+            puts $::changes "$round resized $name [dict get $::masters $name] $master"
+            dict set changed $name 1
+        }
+        dict set ::masters $name $master
     }
-}
-close $file
-puts "closure: [dict size $changed] cells added or resized"
+    puts "closure $round: [dict size $changed] cells added or resized"
+    if {![dict size $changed]} {
+        return 0
+    }
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# Routes of the changed nets
-# ------------------------------------------------------------------------------
-set rerouted 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial]} {
-        continue
-    }
-    foreach pin [$net getITerms] {
-        if {[dict exists $changed [[$pin getInst] getName]]} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-            break
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-}
-puts "closure: $rerouted nets rerouted"
+    detailed_placement
+    check_placement -verbose
 
-if {[dict size $changed] > 0} {
-    global_route -congestion_report_file $reports/closure_congestion.rpt
-    detailed_route -output_drc $reports/closure_route_drc.rpt \
-                   -bottom_routing_layer $bottom \
-                   -top_routing_layer $top \
+    set rerouted 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        foreach pin [$net getITerms] {
+            if {[dict exists $changed [[$pin getInst] getName]]} {
+                odb::dbWire_destroy $wire
+                incr rerouted
+                break
+            }
+        }
+    }
+    puts "closure $round: $rerouted nets rerouted"
+
+    global_route -congestion_report_file $::reports/closure_congestion.rpt
+    detailed_route -output_drc $::reports/closure_route_drc.rpt \
+                   -bottom_routing_layer $::bottom \
+                   -top_routing_layer $::top \
                    -verbose 1
-    set antennas [check_antennas -report_file $reports/closure_antennas.txt]
+    set antennas [check_antennas -report_file $::reports/closure_antennas.txt]
     if {$antennas > 0} {
         repair_antennas {*}$::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-        detailed_route -output_drc $reports/closure_route_drc.rpt \
-                       -bottom_routing_layer $bottom \
-                       -top_routing_layer $top \
+        detailed_route -output_drc $::reports/closure_route_drc.rpt \
+                       -bottom_routing_layer $::bottom \
+                       -top_routing_layer $::top \
                        -verbose 1
     }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+    return [dict size $changed]
 }
 
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+# Only real misses are repaired, against a small hold margin for the flat
+# timing of the block.
+repair_timing -setup -setup_margin 0
+repair_timing -hold  -hold_margin  $::env(CLOSURE_HOLD_MARGIN)
+reroute_changes timing
+
+# A buffer that hold repair adds far from its driver can slow the slew on
+# the routed wire, so slew and load are repaired on the new wires once more.
+repair_design
+reroute_changes electrical
+close $changes
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage closure_after

@@ -33,8 +33,19 @@ add_pdn_stripe -grid core -layer M5 -width [dict get $straps m5_width] -spacing 
     -pitch 1.8 -offset [dict get $straps m5_offset]
 add_pdn_stripe -grid core -layer M6 -width [dict get $straps m6_width] -spacing [dict get $straps m6_spacing] \
     -pitch 1.8 -offset [dict get $straps m6_offset]
+# On M5 straps of 0.216 um the grid takes the kit's wide power via, whose
+# M4 pads are 96 nm tall, an even multiple of M4's width that the deck
+# forbids (M4.W.3). LANE_GRID may bar such vias and hold the arrays to one
+# row of cuts.
+set rows {}
+if {[dict exists $straps max_rows]} {
+    lappend rows -max_rows [dict get $straps max_rows]
+}
+if {[dict exists $straps dont_use_vias]} {
+    lappend rows -dont_use_vias [dict get $straps dont_use_vias]
+}
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} {*}$rows
 add_pdn_connect -grid core -layers {M5 M6}
 
 # ------------------------------------------------------------------------------
@@ -44,7 +55,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # memories' M4 supply pins.
 define_pdn_grid -name memories -voltage_domains CORE -macro -default \
     -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M4 M5} {*}$rows
 
 pdngen
 check_power_grid -net VDD
