@@ -58,6 +58,59 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -default \
 add_pdn_connect -grid memories -layers {M4 M5} {*}$rows
 
 pdngen
+
+# ------------------------------------------------------------------------------
+# Vias at the memories' pin edge
+# ------------------------------------------------------------------------------
+# An M5 strap that ends just past a memory's supply pins gets an M4-M5 via at
+# the pins' end, 24 to 30 nm from the memory's signal pins, which the deck's
+# M4 spacing rule forbids (M4.S.2). LANE_GRID may name a clearance from the
+# signal pins, and grid vias nearer than that are removed; the straps that
+# cross the rest of each supply pin still feed it.
+if {[dict exists $straps via_clearance]} {
+    set block     [ord::get_db_block]
+    set dbu       [$block getDbUnitsPerMicron]
+    set clearance [expr {round([dict get $straps via_clearance] * $dbu)}]
+    set signal_pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            if {[[$pin getMTerm] getSigType] ni {POWER GROUND}} {
+                lappend signal_pins [$pin getBBox]
+            }
+        }
+    }
+    set removed 0
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} {
+                    continue
+                }
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {[[$via getBottomLayer] getName] ne "M4"} {
+                    continue
+                }
+                foreach pin $signal_pins {
+                    set dx [expr {max([$pin xMin] - [$box xMax], [$box xMin] - [$pin xMax], 0)}]
+                    set dy [expr {max([$pin yMin] - [$box yMax], [$box yMin] - [$pin yMax], 0)}]
+                    if {$dx < $clearance && $dy < $clearance} {
+                        odb::dbSBox_destroy $box
+                        incr removed
+                        break
+                    }
+                }
+            }
+        }
+    }
+    puts "grid vias removed beside memory signal pins: $removed"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
