@@ -125,3 +125,10 @@ check or run that covers the finding.
        used 0.0128 mm2 for the lane instead of 0.01024 mm2                    1.3 GHz, and specification section 15's         floorplan check on the grade (make target
                                                                               density is corrected                            ``grade-1300-check-floorplan``)
    ==  ===========================================================  ========  ==============================================  ==========================================
+
+Both findings are covered by run 013. The grade's lane passes its IR check at
+0.236% and the top at 0.81% (``VDD``), 1.54% (``VSS``) and 1.43%
+(``VDD_PLL``), with the locked 3.55, 4.73 and 3.55 mW. The grade lane's 160
+signal pins, and its ``VDD`` and ``VSS`` shapes, equal release 1.1's, and the
+floorplan check passes on both grade levels.
+

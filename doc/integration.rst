@@ -90,6 +90,46 @@ release 1.0 run (run 009).
 The top's DEF is the base's byte for byte (``make check-top-unchanged``), and
 its timing on the new lane views meets every path.
 
+1.2 Views of the 1.3 GHz grade
+------------------------------
+
+Release 1.2 adds a 1.3 GHz grade of the block. It is the function of release
+1.1 laid out again inside the same outlines (specification, section 21), so
+it takes the same place in the chip floorplan. ``make grade-1300-handoff``
+builds its views into ``build/handoff_1300/``, with the same file names as
+the views of section 1, and times them flat. An integrator takes every view
+of the grade from that folder. Each was compared with release 1.1's hand-off
+from the same build, as the table gives.
+
+.. table:: Views of the 1.3 GHz grade against release 1.1
+
+   ============================  ===============  ===============================================================
+   View                          Against 1.1      How it was compared
+   ============================  ===============  ===============================================================
+   ``cmp_lane.lef``              pins equal       ``make grade-1300-check-lef-pins``: size and all 160 signal
+                                                  pins equal in direction, use and shape; ``VDD`` and ``VSS``
+                                                  equal (297 shapes each); only the SLVT implant obstructions
+                                                  are new
+   ``cmp_lane.gds``              different        laid out again; lane sign-off DRC and LVS, top's on the merge
+   ``cmp_lane_<corner>.lib``     different        timed at 769 ps; top sign-off on these views, flat timing
+   ``cmp_lane.v``, SPEF          different        laid out again; equiv and rtl against release 1.1's RTL
+   ``cmp_lane_<mode>.sdc``       different        769 ps period and 420 ps lane budgets, read alone
+   ``surabaya_cmp.gds``          different        laid out again; top sign-off DRC and LVS, [frozen] keeps the
+                                                  ports, pin shapes, pin order and outline of release 1.1
+   ``surabaya_cmp.v``, SPEF      different        laid out again; flat timing on them
+   ``surabaya_cmp_<mode>.sdc``   different        769 ps period, the same AXI budgets, read alone
+   ``cmp_pll.lef``               equal            byte for byte
+   ``cmp_pll_<corner>.lib``      different        3.55 mW in place of 3 mW, and the assumption below
+   ============================  ===============  ===============================================================
+
+The grade assumes that the PLL gives 1.3 GHz (769 ps) from the same 100 MHz
+reference when the fuse block drives ``strap`` to 16'h000D, with jitter
+inside the same 27 ps and 8 ps of uncertainty, and draws 3.55 mW from
+``VDD_PLL``, the 3 mW of 1.1 GHz scaled with the frequency. The analog team
+must confirm this. The grade's PLL views and its behavioural model
+(``sim/cmp_pll_1300_model.sv``, which runs 769 ps on that strap value) carry
+the assumption, and the grade's power was signed off with it.
+
 2 Outline and Pins
 ==================
 
@@ -117,10 +157,12 @@ below are the ones the views assume, and the analog team's PLL must meet them.
    ====================  ==================================================
    footprint             30 x 25 um, pins on the south side
    reference             ``ref_clk``, 100 MHz
-   output                ``clk_out``, 1.1 GHz (909 ps)
+   output                ``clk_out``, 1.1 GHz (909 ps); 1.3 GHz (769 ps)
+                         in the 1.3 GHz grade, by strap 16'h000D
    lock                  asynchronous, falls whenever ``clk_out`` stops
    straps                ``strap[15:0]``, static from the fuse block
-   supply                ``VDD_PLL`` at 0.7 V on its own bump, 3 mW
+   supply                ``VDD_PLL`` at 0.7 V on its own bump, 3 mW;
+                         3.55 mW in the 1.3 GHz grade
    keep-out              5 um halo free of cells, no signal below M7
    ====================  ==================================================
 
@@ -191,6 +233,10 @@ lane budgets are the project's and hold in both orientations.
    lane ``tok_*``, ``out_credit``, ``rst_n``  20 to 500 ps  none
    lane ``out_*``, ``tok_credit``             none          0 to 500 ps
    =========================================  ============  ============
+
+The 1.3 GHz grade keeps the AXI budgets and takes lane budgets of 20 to
+420 ps at the inputs and 0 to 420 ps at the outputs, against its 769 ps
+period (specification, section 21.4).
 
 6 Power
 =======

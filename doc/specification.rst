@@ -1266,11 +1266,18 @@ figures of release 1.1 (run 011) for reference.
    top, PLL pin to the lanes' ``clk`` pins       395 ps     60 ps
    block, PLL pin to any register                595 ps     100 ps
    release 1.1, measured flat at SS              466.4 ps   44.9 ps
+   1.3 GHz grade, measured flat at SS            490.3 ps   46.1 ps
    ============================================  =========  =======
 
 Release 1.1 lies 128.6 ps and 55.1 ps inside the targets at SS, and its skew
 at FF is 34.7 ps. The trees do not depend on the period, so the grade's are
 built to the same figures, 40 ps of skew in the lane and 30 ps at the top.
+The grade's lane tree reaches its registers by 205.5 ps at SS (mean
+182.8 ps, 27.3 ps of skew), 5.5 ps over the lane's budget. With release
+1.1's grid the same lane reached 178.4 ps, and every build with the wider M5
+straps gave 205 to 211 ps, so the straps, which take M5 tracks from the
+tree, are the likely cause. The block stays 104.7 ps inside its target
+(runs 012 and 013).
 
 21.6 Power and IR drop
 ----------------------
@@ -1317,6 +1324,30 @@ M5 and M6, and the M6 straps, which are the lane's ``VDD`` and ``VSS`` pins,
 may move or widen. The grid is sized so that the lane's drop stays below 0.25%
 at 1.3 GHz. The top's M8 and M9 straps are laid out again over the new lanes,
 on the same bumps.
+
+The lane's drop is worst at the two context SRAMs, which draw through the M5
+straps onto their M4 pins. The grade's lane takes M5 straps of 0.216 um in
+place of 0.120 um, with the same 1.8 um pitch, and its M4 to M5 vias keep to
+one row of plain cuts. The kit's wide power via would give 0.178%, but its
+M4 pads are 96 nm tall, which the deck's M4 width rule forbids. No grid via
+lies within 60 nm of an SRAM's signal pins, because the wider straps reach
+past the end of the context SRAMs' supply pins, where a via would stand
+29 nm from a signal pin. The M6 straps
+stay as in release 1.1, because wider ones gave nothing more, so the lane's
+supply pins do not change. The table gives the measured drops of the grade's
+lane at 1.3 GHz (sign-off power and IR checks, runs 012 and 013).
+
+.. table:: Lane grid of the 1.3 GHz grade
+
+   ===============================================  ==========  ==========
+   Grid                                             Lane power  Drop
+   ===============================================  ==========  ==========
+   release 1.1, M5 0.120 um                         62.6 mW     0.289%
+   M5 0.216 um, wide power vias (breaks M4.W.3)     62.7 mW     0.178%
+   M5 0.216 um, M6 0.416 um, wide power vias        62.8 mW     0.190%
+   M5 0.216 um, one row of plain vias (taken)       62.8 mW     0.236%
+   ===============================================  ==========  ==========
+
 
 21.7 Layout
 -----------

@@ -24,7 +24,8 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 set slvt_cells {}
 foreach inst [$block getInsts] {
-    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_SL $master] && ![regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
         lappend slvt_cells [$inst getName]
     }
 }
@@ -33,7 +34,8 @@ puts "image: [llength $slvt_cells] SLVT cells"
 # ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
-# Other cells keep their outline and SLVT cells are filled yellow.
+# Other cells keep their outline and SLVT logic cells are filled yellow; SLVT
+# fill and decap are left out.
 set die        [$block getDieArea]
 set resolution [expr {[$die dy] / double($dbu) / $::env(IMAGE_HEIGHT)}]
 

@@ -13,6 +13,20 @@ cmp_lane,setup_slack_ns,0.042845
 cmp_lane,synth_cells,12999
 cmp_lane,timed_endpoints,25919
 cmp_lane,wire_length_um,102075
+cmp_lane_1300,bench_cycles,826
+cmp_lane_1300,bench_lane_flush_edges,14
+cmp_lane_1300,cell_area_um2,2586.91
+cmp_lane_1300,core_area_um2,10238.7
+cmp_lane_1300,die_area_um2,10238.7
+cmp_lane_1300,excepted_endpoints,0
+cmp_lane_1300,exceptions,2
+cmp_lane_1300,hold_slack_ns,0.013789
+cmp_lane_1300,period_ns,0.769
+cmp_lane_1300,power_mw,62.7881
+cmp_lane_1300,setup_slack_ns,0.030399
+cmp_lane_1300,synth_cells,12872
+cmp_lane_1300,timed_endpoints,26444
+cmp_lane_1300,wire_length_um,106732
 cmp_lane_eco,bench_cycles,826
 cmp_lane_eco,bench_lane_flush_edges,14
 cmp_lane_eco,cell_area_um2,2544.57
@@ -50,6 +64,29 @@ surabaya_cmp,setup_slack_ns,0.053968
 surabaya_cmp,synth_cells,17681
 surabaya_cmp,timed_endpoints,28027
 surabaya_cmp,wire_length_um,214868
+surabaya_cmp_1300,bench_cycles,9515
+surabaya_cmp_1300,bench_data_end_ns,12866
+surabaya_cmp_1300,bench_data_start_ns,9376
+surabaya_cmp_1300,bench_fields_per_kcycle,533
+surabaya_cmp_1300,bench_latency_lane0,23
+surabaya_cmp_1300,bench_latency_lane1,43
+surabaya_cmp_1300,bench_latency_lane2,23
+surabaya_cmp_1300,bench_latency_lane3,53
+surabaya_cmp_1300,bench_one_record_fields_per_kcycle,526
+surabaya_cmp_1300,bench_one_record_steady_fields_per_kcycle,536
+surabaya_cmp_1300,cell_area_um2,3403.54
+surabaya_cmp_1300,core_area_um2,64593.4
+surabaya_cmp_1300,die_area_um2,64593.4
+surabaya_cmp_1300,excepted_endpoints,168
+surabaya_cmp_1300,exceptions,25
+surabaya_cmp_1300,hold_slack_ns,0.002511
+surabaya_cmp_1300,max_delays_ns,3.307
+surabaya_cmp_1300,period_ns,10
+surabaya_cmp_1300,power_mw,264.98
+surabaya_cmp_1300,setup_slack_ns,0.015447
+surabaya_cmp_1300,synth_cells,17244
+surabaya_cmp_1300,timed_endpoints,28027
+surabaya_cmp_1300,wire_length_um,206079
 surabaya_cmp_eco,bench_cycles,9515
 surabaya_cmp_eco,bench_data_end_ns,12866
 surabaya_cmp_eco,bench_data_start_ns,9376
