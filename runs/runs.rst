@@ -11,35 +11,42 @@ record in this folder. WNS is setup at SS, hold is the worst of SS and FF, and
 area is the synthesized or placed cell area without macros. A commit names
 the flow and RTL that the run used. Ideal means before the clock tree.
 
-===============  =======  =====  =========================  ================  ============  =============  ========  ======  ==============  ======
-Run              Commit   Level  Stage reached              WNS               TNS           Hold           Overflow  DRC     Area (um2)      Record
-===============  =======  =====  =========================  ================  ============  =============  ========  ======  ==============  ======
-trial synthesis  4f90b6e  lane   synthesis, 3 widths        +1 to +5 ps est.  0             not timed      none      none    5,225 to 5,322  001
-first placement  d1de062  lane   detailed placement         +25.9 ps          0             +1.7 ps ideal  none      none    5,382 synth     none
-first placement  d1de062  top    detailed placement         -25.4 ps          -25.4 ps      -414 ps ideal  none      none    not recorded    none
-sign-off 1       f1b3a81  lane   sign-off, FAIL             +50.1 ps          0             -32.6 ps       0         0       2,494 cells     002
-sign-off 3       9a530e3  lane   SIGNOFF PASS               +40.2 ps          0             +13.1 ps       0         0       2,495 cells     002
-R1               ff2b07b  top    clock tree                 +2.1 ps           not recorded  -96.4 ps       none      none    not recorded    003
-R2               ff2b07b  top    detailed routing           not timed         not timed     not timed      0         19      not recorded    003
-R7 sign-off      ff2b07b  top    sign-off, FAIL             +27.1 ps          0             +20.9 ps       0         23,212  3,503 cells     003
-R9 sign-off      98757ee  top    SIGNOFF PASS               +47.2 ps          0             +5.5 ps        0         0       3,609 cells     003
-flat timing      98757ee  both   flat, FAIL                 +39.3 ps          0             +0.9 ps        none      none    none            004
-lane feeds       88b5f4b  top    SIGNOFF PASS               +43.9 ps          0             +12.4 ps       0         0       3,695 cells     005
-flat timing      88b5f4b  both   flat, PASS                 +39.3 ps          0             +6.2 ps        none      none    none            005
-make signoff     f92249c  both   SIGNOFF PASS, both         +32.9 ps flat     0             +10.1 ps flat  0         0       as run 005      006
-extraction       6e79ecb  both   flat, both sets            +32.9, +39.3 ps   0             not compared   none      none    none            007
-record           d29761b  lane   SIGNOFF PASS               +42.8 ps          0             +13.1 ps       0         0       2,494           none
-record           d29761b  top    SIGNOFF PASS               +78.7 ps          0             +6.0 ps        0         0       3,599           none
-release cand.    d090d49  both   SIGNOFF PASS, both         +34.4 ps flat     0             +5.9 ps flat   0         0       as above        none
-port hold        d2388d5  top    SIGNOFF PASS               +54.0 ps          0             +8.0 ps        0         0       3,392           008
-release 1.0      320270a  both   SIGNOFF PASS, both         +34.4 ps flat     0             +7.9 ps flat   0         0       as run 008      009
-ECO 1.1          77086ca  lane   SIGNOFF PASS               +42.9 ps          0             +13.4 ps       0         0       2,545 cells     010
-ECO 1.1          77086ca  top    SIGNOFF PASS               +54.0 ps          0             +8.0 ps        0         0       as run 008      010
-release 1.1      177f732  both   SIGNOFF PASS, both         +34.5 ps flat     0             +7.9 ps flat   0         0       as run 010      011
-grade trial      2174cb9  lane   detailed placement         +17.8 ps          0             -3.7 ps ideal  22 at GR  none    13,961 cells    012
-grade trial      2174cb9  top    detailed placement         -16.4 ps          -19.6 ps      +7.8 ps ideal  none      none    21,846 cells    012
-lane grid        2174cb9  lane   sign-off power, IR 0.178%  +26.4 ps (flow)   0             not timed      none      none    not recorded    012
-===============  =======  =====  =========================  ================  ============  =============  ========  ======  ==============  ======
+===============  =======  =====  ===========================  ================  ============  =============  ========  ======  ==============  ======
+Run              Commit   Level  Stage reached                WNS               TNS           Hold           Overflow  DRC     Area (um2)      Record
+===============  =======  =====  ===========================  ================  ============  =============  ========  ======  ==============  ======
+trial synthesis  4f90b6e  lane   synthesis, 3 widths          +1 to +5 ps est.  0             not timed      none      none    5,225 to 5,322  001
+first placement  d1de062  lane   detailed placement           +25.9 ps          0             +1.7 ps ideal  none      none    5,382 synth     none
+first placement  d1de062  top    detailed placement           -25.4 ps          -25.4 ps      -414 ps ideal  none      none    not recorded    none
+sign-off 1       f1b3a81  lane   sign-off, FAIL               +50.1 ps          0             -32.6 ps       0         0       2,494 cells     002
+sign-off 3       9a530e3  lane   SIGNOFF PASS                 +40.2 ps          0             +13.1 ps       0         0       2,495 cells     002
+R1               ff2b07b  top    clock tree                   +2.1 ps           not recorded  -96.4 ps       none      none    not recorded    003
+R2               ff2b07b  top    detailed routing             not timed         not timed     not timed      0         19      not recorded    003
+R7 sign-off      ff2b07b  top    sign-off, FAIL               +27.1 ps          0             +20.9 ps       0         23,212  3,503 cells     003
+R9 sign-off      98757ee  top    SIGNOFF PASS                 +47.2 ps          0             +5.5 ps        0         0       3,609 cells     003
+flat timing      98757ee  both   flat, FAIL                   +39.3 ps          0             +0.9 ps        none      none    none            004
+lane feeds       88b5f4b  top    SIGNOFF PASS                 +43.9 ps          0             +12.4 ps       0         0       3,695 cells     005
+flat timing      88b5f4b  both   flat, PASS                   +39.3 ps          0             +6.2 ps        none      none    none            005
+make signoff     f92249c  both   SIGNOFF PASS, both           +32.9 ps flat     0             +10.1 ps flat  0         0       as run 005      006
+extraction       6e79ecb  both   flat, both sets              +32.9, +39.3 ps   0             not compared   none      none    none            007
+record           d29761b  lane   SIGNOFF PASS                 +42.8 ps          0             +13.1 ps       0         0       2,494           none
+record           d29761b  top    SIGNOFF PASS                 +78.7 ps          0             +6.0 ps        0         0       3,599           none
+release cand.    d090d49  both   SIGNOFF PASS, both           +34.4 ps flat     0             +5.9 ps flat   0         0       as above        none
+port hold        d2388d5  top    SIGNOFF PASS                 +54.0 ps          0             +8.0 ps        0         0       3,392           008
+release 1.0      320270a  both   SIGNOFF PASS, both           +34.4 ps flat     0             +7.9 ps flat   0         0       as run 008      009
+ECO 1.1          77086ca  lane   SIGNOFF PASS                 +42.9 ps          0             +13.4 ps       0         0       2,545 cells     010
+ECO 1.1          77086ca  top    SIGNOFF PASS                 +54.0 ps          0             +8.0 ps        0         0       as run 008      010
+release 1.1      177f732  both   SIGNOFF PASS, both           +34.5 ps flat     0             +7.9 ps flat   0         0       as run 010      011
+grade trial      2174cb9  lane   detailed placement           +17.8 ps          0             -3.7 ps ideal  22 at GR  none    13,961 cells    012
+grade trial      2174cb9  top    detailed placement           -16.4 ps          -19.6 ps      +7.8 ps ideal  none      none    21,846 cells    012
+lane grid        2174cb9  lane   sign-off power, IR 0.178%    +26.4 ps (flow)   0             not timed      none      none    not recorded    012
+grade round 1    416f052  top    sign-off, FAIL (drc M4.W.3)  +5.6 ps           0             +11.7 ps       0         3,878   not recorded    013
+grade round 2    984fd7f  lane   sign-off, FAIL (slew)        not recorded      0             not recorded   0         0       not recorded    013
+grade round 2    984fd7f  lane   SIGNOFF PASS                 +30.4 ps          0             +13.8 ps       0         0       15,421 cells    013
+grade round 2    984fd7f  top    sign-off, FAIL (drc M4.S.2)  not recorded      0             not recorded   0         6       not recorded    013
+grade final      886586e  lane   SIGNOFF PASS                 +30.4 ps          0             +13.8 ps       0         0       15,421 cells    013
+grade final      886586e  top    SIGNOFF PASS                 +15.4 ps          0             +2.5 ps        0         0       23,797 cells    013
+flat timing      886586e  both   flat, PASS                   +17.8 ps          0             +4.4 ps        none      none    none            013
+===============  =======  =====  ===========================  ================  ============  =============  ========  ======  ==============  ======
 
 The sign-off command's own figures of the last passing runs stand in
 ``signoff.csv``, which it writes with ``--record``, and its verdict lines in
