@@ -34,7 +34,7 @@ TOP_PLACED            = $(TOP)/9_detail_place.odb
 timed                 = start=$$(date +%s); ( $(2) ); status=$$?; \
                         echo "step $(1): $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
-.PHONY: ci grade-ci grade-checks check-lef-pins check-lef-pins-selftest checks signoff-function early place-checks equivalence-lane \
+.PHONY: ci ci-grade grade-ci grade-checks check-lef-pins check-lef-pins-selftest checks signoff-function early place-checks equivalence-lane \
         check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
         check-xprop check-xprop-selftest check-scan-eco check-xprop-eco check-top-unchanged checks-eco flat-checks flat-timing flat-timing-selftest \
         check-routed-top check-routed-top-selftest check-vt-mix check-vt-mix-selftest flat-extract
@@ -43,6 +43,9 @@ timed                 = start=$$(date +%s); ( $(2) ); status=$$?; \
 # CI
 # ------------------------------------------------------------------------------
 ci: signoff-function place-checks equivalence-lane early checks grade-ci
+
+# A grade's CI steps, made by "make grade-1300-ci-grade"
+ci-grade: place-checks early
 
 # A grade's own checks: floorplan and scan targets on its placed levels, and
 # the lane's signal pins against release 1.1's abstract

@@ -30,5 +30,6 @@ signoff-grades: $(addsuffix -signoff-grade,$(addprefix grade-,$(GRADES)))
 
 # CI places each grade's levels, checks their constraints and runs the
 # early sign-off on them.
-grade-ci: $(addsuffix -place-checks,$(addprefix grade-,$(GRADES))) \
-          $(addsuffix -early,$(addprefix grade-,$(GRADES)))
+# One make of each grade runs both, so that its levels are built once even
+# when CI runs steps side by side.
+grade-ci: $(addsuffix -ci-grade,$(addprefix grade-,$(GRADES)))
