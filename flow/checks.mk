@@ -150,17 +150,17 @@ FLOORPLAN_CHECK       = scripts/check_floorplan $(foreach lef,$(FLOORPLAN_LEFS),
 
 check-floorplan: check-floorplan-cmp_lane check-floorplan-surabaya_cmp
 
-check-floorplan-cmp_lane: $(LANE_PLACED)
+check-floorplan-cmp_lane: $(LANE_PLACED) $(LANE)/views/cmp_lane.lef
 	$(FLOORPLAN_CHECK) --def $(LANE)/9_detail_place.def --settings flow/cmp_lane.mk --netlist $(LANE)/cmp_lane.v
 
-check-floorplan-surabaya_cmp: $(TOP_PLACED)
+check-floorplan-surabaya_cmp: $(TOP_PLACED) $(LANE)/views/cmp_lane.lef
 	$(FLOORPLAN_CHECK) --def $(TOP)/9_detail_place.def --settings flow/surabaya_cmp.mk
 
 # Two broken copies of the lane: clk moved to the west edge, and the first
 # dictionary turned to R0. The check must fail on each, naming the fault.
 BROKEN_FLOORPLAN      = $(CHECKS)/broken_floorplan
 
-check-floorplan-selftest: $(LANE_PLACED)
+check-floorplan-selftest: $(LANE_PLACED) $(LANE)/views/cmp_lane.lef
 	mkdir -p $(BROKEN_FLOORPLAN)
 	sed '/^    - clk + NET clk /,/FIXED/ s/FIXED ( [0-9]* /FIXED ( 0 /' \
 	    $(LANE)/9_detail_place.def > $(BROKEN_FLOORPLAN)/pin.def
