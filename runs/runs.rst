@@ -46,6 +46,7 @@ grade round 2    984fd7f  top    sign-off, FAIL (drc M4.S.2)  not recorded      
 grade final      886586e  lane   SIGNOFF PASS                 +30.4 ps          0             +13.8 ps       0         0       15,421 cells    013
 grade final      886586e  top    SIGNOFF PASS                 +15.4 ps          0             +2.5 ps        0         0       23,797 cells    013
 flat timing      886586e  both   flat, PASS                   +17.8 ps          0             +4.4 ps        none      none    none            013
+release 1.2      8a00ef0  both   SIGNOFF PASS, all four       +17.8 ps flat     0             +4.4 ps flat   0         0       as run 013      014
 ===============  =======  =====  ===========================  ================  ============  =============  ========  ======  ==============  ======
 
 The sign-off command's own figures of the last passing runs stand in
