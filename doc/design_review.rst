@@ -186,3 +186,47 @@ gates of the spare types, and the stage stopped on the ordinary synthesis's
 patch with ``no spare group holds a AO32`` (21). The spare distance check
 passed on step A (19.01 um and 17.96 um at most), and the tie check on step
 B's list of 640 spares fails once ``spare_g02_inv0`` is put back (22).
+
+6 Review of the Release 1.4 Plan
+================================
+
+The plan for release 1.4, clock gating of specification section 23, was
+reviewed against the requirements, the plan and the specification. Its
+findings are numbered on from the release 1.3 review. No run of release 1.4
+has been made yet, so each row names the check or run that is to cover the
+finding.
+
+.. table:: Release 1.4 review findings
+
+   ==  ===========================================================  ========  ==============================================  ==========================================
+   No  Failing case                                                 Severity  Fix                                             Test or run
+   ==  ===========================================================  ========  ==============================================  ==========================================
+   23  gated register banks lose their synchronous reset. The       high      every gated bank with a reset value takes the   to be covered by the locked testbenches'
+       engine reset is synchronous and the scan flops have no                 OR of its load condition and its reset as its   reset tests on the 1.4 RTL and gate
+       reset pin, so a bank behind a closed gate sees no edge                 gate's enable, the reset from the same          netlist (top ``resets`` with case
+       while the reset acts. The field enables, the column map,               pipeline flop as the bank's reset, or stays     ``reset_mid``, ``switch_resets`` and
+       the lane seeds and the packer's accumulator would keep                 ungated (specification section 23.4)            ``cfg_error``, lane ``reset`` with case
+       their values through an engine reset                                                                                   ``lane_reset``), and the equivalence run
+                                                                                                                              of the 1.4 RTL against 1.3's
+   24  spare cells placed before global placement are picked up by  high      groups placed as fixed cells after the power    to be covered by scan shift through every
+       later stages. Spare scan flops would be stitched into the              grid and before global placement. Scan          chain at 4 and 20 chains, the tied-spare
+       chains, their tied clock pins taken as leaf registers by               stitching, the clock-tree stage's leaf search   check on the stitched and final DEFs, and
+       the clock-tree stage, and the spares resized or buffered by            and repair skip the ``spare_`` prefix, in       the clock-tree log listing the leaf chosen
+       repair                                                                 stages of the release 1.4 build only, so        for each SRAM
+                                                                              release 1.0's DEF digests and release 1.3's
+                                                                              builds do not change
+   25  the flow's SRAM clock hook-up bypasses the SRAM gates.       high      the clock-tree stage takes the SRAM gates'      to be covered by the equivalence and RTL
+       Release 1.3's clock-tree stage takes the SRAM clock pins               clock pins off the tree while it is built and   checks of the 1.4 layout, the power
+       off their nets and hangs them on the register tree through             hangs each gate on the feed of a free-running   check's figures for each SRAM instance,
+       buffers of their own, which would leave each gate without a            leaf, not a gated one, with a buffer of its     and a listing of each SRAM clock pin's
+       load and clock every SRAM on every edge                                own to the SRAM pin. ``rclk`` and ``wclk``      driver from the final netlist
+                                                                              keep separate gates (specification section
+                                                                              23.6)
+   26  the ``ICGx1`` wrapper cannot drive an SRAM clock pin. Into   medium    the wrapper takes a drive strength and the      to be covered by the sign-off electrical
+       the pin's 25 fF the kit's SS table gives ``ICGx1`` 141 to              layout puts a ``BUFx16f`` between each SRAM     and clocks checks, the flat insertion and
+       184 ps of delay and 249 to 357 ps of transition, against               gate and its pin. A gate's clock is taken from  skew, and the specification's insertion
+       the limit of 60 ps                                                     high enough in the tree that no free-running    split (section 23.6)
+                                                                              sink is delayed to match it, and the 595 ps of
+                                                                              insertion is split between the levels again
+                                                                              with the gates' delay counted
+   ==  ===========================================================  ========  ==============================================  ==========================================

@@ -11,7 +11,8 @@ surabaya-cmp Interface
 
 All data ports of ``surabaya_cmp`` are synchronous to the core clock at their
 port registers. The supplies ``VDD``, ``VSS`` and ``VDD_PLL`` are not RTL
-ports.
+ports. Release 1.4 adds clock gates inside both levels and changes nothing
+at the ports of ``surabaya_cmp`` or ``cmp_lane``.
 
 .. table:: South stream port
 

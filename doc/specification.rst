@@ -1634,3 +1634,481 @@ order and outline, and the held masks.
 The outlines, signal pins and pin order, the macro places, the PLL's place,
 halo, keep-out and supply, the layers and the bumps stay as in release 1.2.
 Every target of the 1.3 GHz grade holds, with its locked limits (section 21).
+
+23 Release 1.4: Clock Gating
+============================
+
+Release 1.4 is a base-layer revision of release 1.3 that saves power by
+gating clocks. Its function is that of release 1.3, and it keeps every target
+of the 1.3 GHz grade with the grade's locked limits (section 21). Two limits
+are added, a sign-off power of at most 45.0 mW for a lane and 195.0 mW for the
+top on release 1.3's power workloads. The gates are RTL and stand in
+``eco/release_1.4.patch``, which is applied on top of the patches of
+releases 1.1 and 1.3 (section 19). Both levels are then laid out again inside
+release 1.3's outlines, with the lane's signal pins and pin order kept.
+Release 1.4 builds in separate folders, so releases 1.0 to 1.3 do not
+change.
+
+23.1 Power of release 1.3
+-------------------------
+
+The sign-off's power check simulates the final netlist on a workload, charges
+every instance with its internal, switching and leakage power at TT, and adds
+the locked ``power.macro_mw`` for every copy of an SRAM or of the PLL. The
+lane's workload is the lane testbench's test ``hits`` at 769 ps
+(``test=hits +period_ns=0.769``, 826 cycles in 636 ns), and the top's is the
+top testbench's ``workload`` on the 1.3 GHz strap
+(``test=workload +strap=000D``). At the top each lane counts with the power
+of the lane's sign-off run.
+
+The tables of this section are written by ``scripts/power_table`` from the
+sign-off runs of release 1.3 (``cmp_lane_1300_spare`` and
+``surabaya_cmp_1300_metal``), whose power figures are those of runs 015 and
+016. The script puts each instance in one class, as the following table
+gives.
+
+.. table:: Power classes of ``scripts/power_table``
+
+   ===================  ==========================================================================
+   Class                Instances and power
+   ===================  ==========================================================================
+   own sign-off         each copy of a hardened block, at the ``power_mw`` of the block's run
+   fixed                the locked ``power.macro_mw`` of every SRAM and PLL copy
+   SRAM clock pins      internal power of the SRAMs, which the views charge on the clock pins
+   SRAM leakage         leakage of the SRAMs
+   view                 power of another macro's view (the PLL)
+   flops                registers in the timer's list, macros left out
+   clock tree           every cell on whose output the timer finds a clock, which takes in the
+                        tree's buffers, the SRAM clock buffers, the ICGs and the clock switch
+   other logic          every other cell, and the switching power of the nets the SRAMs drive
+   ===================  ==========================================================================
+
+The clock-tree and flop classes use the lists of clocked cells that the power
+check itself writes, so the clock tree equals the report's clock figure. The
+classes add up to the sign-off ``power_mw`` at both levels, with a difference
+below 0.001 mW. The lane's other logic is 0.011 mW above the report's
+combinational figure, because it holds the switching power of the SRAM
+outputs. The lane's power by class is given in the table.
+
+.. table:: Power by class, cmp_lane_1300_spare (mW)
+
+   ==================================================  =====
+   Class                                               mW
+   ==================================================  =====
+   ``fakeram_256x64``, fixed (``power.macro_mw``)      14.20
+   ``fakeregfile_128x64``, fixed (``power.macro_mw``)  9.46
+   SRAM clock pins                                     27.95
+   SRAM leakage                                        0.77
+   flops                                               5.85
+   clock tree                                          2.64
+   other logic                                         1.92
+   total                                               62.79
+   sign-off ``power_mw``                               62.79
+   difference                                          0.000
+   ==================================================  =====
+
+The SRAM views charge 1.345 pJ on every edge of a clock pin whatever the
+enables, which is 2.69 pJ a cycle or 3.49 mW a pin at the workload's clock.
+Four dictionary ``clk`` pins and the ``rclk`` and ``wclk`` pins of the two
+context SRAMs give 27.95 mW, with 0.003 mW from the data pins. With their
+leakage this is 28.72 mW, 46% of the lane, drawn in every cycle whether an
+SRAM is enabled or not. The SRAMs are enabled far less often, as the table
+of the enables in the lane's workload shows (the share of the workload's
+time with the enable high, from the run's activity).
+
+.. table:: SRAM enables in the lane's power workload, release 1.3
+
+   ====================  =========  ===========  ======================
+   SRAM                  Pin        Enable       Enabled
+   ====================  =========  ===========  ======================
+   dictionary 0          ``clk``    ``ce_in``    36.8%, writes 31.0%
+   dictionaries 1 to 3   ``clk``    ``ce_in``    0
+   context SRAM 0        ``rclk``   ``ren_in``   52.3%
+   context SRAM 0        ``wclk``   ``wen_in``   56.6%
+   context SRAM 1        ``rclk``   ``ren_in``   0
+   context SRAM 1        ``wclk``   ``wen_in``   0
+   ====================  =========  ===========  ======================
+
+The table gives the power of each SRAM.
+
+.. table:: SRAMs by instance, cmp_lane_1300_spare (mW)
+
+   ===================================  ======================  ==========  =======  =======  =====  ======
+   Instance                             Cell                    Clock pins  Leakage  Outputs  Fixed  Total
+   ===================================  ======================  ==========  =======  =======  =====  ======
+   ``u_coder.g_ctx[0].u_ctx.u_ram``     ``fakeregfile_128x64``  6.986       0.129    0.008    4.730  11.853
+   ``u_coder.g_ctx[1].u_ctx.u_ram``     ``fakeregfile_128x64``  6.986       0.129    0.000    4.730  11.845
+   ``u_lookup.g_dict[0].u_dict.u_ram``  ``fakeram_256x64``      3.495       0.129    0.003    3.550  7.176
+   ``u_lookup.g_dict[1].u_dict.u_ram``  ``fakeram_256x64``      3.493       0.129    0.000    3.550  7.172
+   ``u_lookup.g_dict[2].u_dict.u_ram``  ``fakeram_256x64``      3.493       0.129    0.000    3.550  7.172
+   ``u_lookup.g_dict[3].u_dict.u_ram``  ``fakeram_256x64``      3.493       0.129    0.000    3.550  7.172
+   ===================================  ======================  ==========  =======  =======  =====  ======
+
+The lane's flops draw 5.85 mW, and the table gives them by unit, largest
+first. The single flop of the lane's top module is its stage-2 reset
+register.
+
+.. table:: Flops by unit, cmp_lane_1300_spare
+
+   ===============  =====  ====
+   Unit             Flops  mW
+   ===============  =====  ====
+   ``u_packer``     927    1.45
+   ``u_tokens``     736    1.22
+   ``u_coder``      551    1.08
+   ``u_output``     601    0.91
+   ``u_binarizer``  412    0.64
+   ``u_lookup``     269    0.54
+   top level        1      0.00
+   spare groups     19     0.00
+   all units        3,516  5.85
+   ===============  =====  ====
+
+The top's power by class is given in the table. The four lanes take 251.15 mW
+of the 264.98 mW, and the top's own cells 13.83 mW. The PLL counts twice, as
+its view's leakage of 3.55 mW and as the locked 3.55 mW, so the top's figure
+is 3.55 mW above the PLL's assumed draw (section 21.2).
+
+.. table:: Power by class, surabaya_cmp_1300_metal (mW)
+
+   =======================================  ======
+   Class                                    mW
+   =======================================  ======
+   ``cmp_lane``, own sign-off               251.15
+   ``cmp_pll``, fixed (``power.macro_mw``)  3.55
+   ``cmp_pll``, view                        3.55
+   flops                                    3.81
+   clock tree                               1.85
+   other logic                              1.07
+   total                                    264.98
+   sign-off ``power_mw``                    264.98
+   difference                               0.000
+   =======================================  ======
+
+The top's flops are given by unit in the table. The merger's receive buffers
+(``u_merger.buffer``, 2,080 flops) hold most of them.
+
+.. table:: Flops by unit, surabaya_cmp_1300_metal
+
+   =====================  =====  ====
+   Unit                   Flops  mW
+   =====================  =====  ====
+   ``u_merger``           2,146  2.07
+   ``u_ingress``          392    0.48
+   ``u_steering``         404    0.42
+   ``u_egress``           301    0.31
+   ``u_parser``           220    0.22
+   ``u_token_transport``  164    0.17
+   ``u_word_transport``   134    0.13
+   ``u_reset_control``    8      0.01
+   ``u_clock_control``    18     0.00
+   spare groups           54     0.00
+   all units              3,841  3.81
+   =====================  =====  ====
+
+23.2 Clock gates
+----------------
+
+Every gate is a ``cmp_clock_gate``, the wrapper of the kit's latch-based
+integrated clock gate (``ICGxN_ASAP7_75t_R``, pins ``CLK``, ``ENA``, ``SE``
+and ``GCLK``). Release 1.4 gives the wrapper a parameter ``DRIVE`` of 1 to 5
+that selects ``ICGx1`` to ``ICGx5``, and its ports do not change. The clock
+switch's two gates keep ``DRIVE`` 1. Each new gate's ``SE`` is the level's
+``scan_en``, and its ``ENA`` is a flop output or a shallow function of flop
+outputs, for the timing of section 23.5.
+
+Each SRAM clock pin gets a separate gate, whose enable is the SRAM's
+enable for that pin. The SRAM's ``ce_in``, ``ren_in`` and ``wen_in`` keep
+their present signals. By the enable rule of section 4.1 an enable is
+asserted only in a cycle with an access that the SRAM serves, so a gated SRAM
+receives a clock edge in those cycles only, and the view charges its
+2.69 pJ only there. The table gives the SRAM gates of a lane.
+
+.. table:: SRAM gates of a lane
+
+   ======================  ======  ========  ====================  ========================================  =====  ===========
+   SRAM                    Copies  Pin       Gate                  Gate enable                               Drive  Pin driver
+   ======================  ======  ========  ====================  ========================================  =====  ===========
+   ``fakeram_256x64``      4       ``clk``   ``u_clock_gate`` in   chip enable (read or write), the signal   2      ``BUFx16f``
+                                             ``cmp_dict_ram``      on ``ce_in``
+   ``fakeregfile_128x64``  2       ``rclk``  ``u_read_gate`` in    read, the signal on ``ren_in``            2      ``BUFx16f``
+                                             ``cmp_ctx_ram``
+   ``fakeregfile_128x64``  2       ``wclk``  ``u_write_gate`` in   write, the signal on ``wen_in``           2      ``BUFx16f``
+                                             ``cmp_ctx_ram``
+   ======================  ======  ========  ====================  ========================================  =====  ===========
+
+A lane holds 8 SRAM gates, and ``rclk`` and ``wclk`` keep separate gates.
+``scan_en`` reaches them through a new input of ``cmp_dict_ram``,
+``cmp_ctx_ram`` and the units above them, and the lane's file list gains
+``cmp_clock_gate``.
+
+23.3 Register bank gates
+------------------------
+
+A register bank that holds its value in most cycles gets a gate when one gate
+drives at least 8 of its flops. The kinds are the configuration registers, the
+queue and FIFO entries, and the packer and merger buffers. They are chosen
+largest first from the power by unit of section 23.1, which puts the packer,
+the token queue, the coder and the output queue first in the lane and the
+merger's receive buffers first at the top. A gated register keeps its own
+enable and reset logic, and the gate's enable covers the register's load
+condition, so the gate removes only edges on which the register would hold.
+``DRIVE`` follows the size of the bank, and the tree builder buffers large
+gated nets. The table of bank gates gives each gate's level, bank, flop count,
+enable and drive.
+
+.. gating table: filled from the RTL patch
+
+23.4 Reset rule
+---------------
+
+The engine reset is synchronous (section 12), and the scan flops have no
+reset pin. A bank behind a closed gate therefore keeps its old value through
+an engine reset. Every gated bank with a reset value takes the OR of its load
+condition and its reset as the gate's enable, with the reset taken from the
+same pipeline flop as the bank's reset, so the gate is open on each edge on
+which the reset acts. A bank that cannot meet the rule stays ungated. The
+rule applies to the following banks, among others.
+
+.. table:: Banks with a reset value
+
+   ==================  ==============  =================================  ===========================  ==========================  =================================
+   Bank                Unit            Registers                          Reset value                  Load condition              Reset from
+   ==================  ==============  =================================  ===========================  ==========================  =================================
+   field enables       ``u_parser``    ``field_enable``, 16 flops         all 0                        ``SET_FIELD`` taken         spine stage 2, ``spine_reset_n``
+   column map          ``u_steering``  ``column_lane``, ``column_slot``,  column c to lane c / 4,      ``SET_MAP`` taken           spine stage 2, ``spine_reset_n``
+                                       64 flops                           slot c % 4                   (``map_write``)
+   lane seeds          ``u_lookup``    ``seeds``, 32 flops                0                            seed token in the hash      lane stage 2, ``reset``
+                                                                                                       stage
+   packer accumulator  ``u_packer``    ``acc``, ``fill``, ``started``,    0                            ``advance``                 lane stage 2, ``reset``
+                                       71 flops
+   ==================  ==============  =================================  ===========================  ==========================  =================================
+
+A bank without a reset value, such as a FIFO's entries or the parser's field
+offsets and widths, takes its load condition alone.
+
+23.5 Drive and enable timing
+----------------------------
+
+The wrapper of release 1.3 holds ``ICGx1`` only, and an SRAM clock pin loads
+it with 25 fF. The kit's SS table gives ``ICGx1`` 141 to 184 ps of delay into
+that load and a transition of 249 ps falling and 357 ps rising, against the
+sign-off's limit of 60 ps on a clock pin's transition. Each SRAM gate is
+therefore an ``ICGx2`` that drives a ``BUFx16f_ASAP7_75t_R``, the size that
+drives the SRAM clock pins in release 1.3, and the layout places the buffer
+beside the SRAM's clock pin. The table gives the SRAM clock path at SS from
+the kit's tables, with 20 to 40 ps at each input.
+
+.. table:: SRAM clock path at SS
+
+   ===================  ===========================  ==============  ==============
+   Cell                 Load                         Delay           Transition
+   ===================  ===========================  ==============  ==============
+   ``ICGx1``            SRAM pin, 25 fF              141 to 184 ps   249 to 357 ps
+   ``ICGx2``            buffer input and wire, 3 fF  31 to 37 ps     20 to 27 ps
+   ``BUFx16f``          SRAM pin and wire, 27 fF     40 to 49 ps     29 to 35 ps
+   ===================  ===========================  ==============  ==============
+
+A gate's clock arrives ahead of the clock of the flops that launch its
+enable, by the delay of the gate and of the cells between it and its sinks.
+That is at most about 86 ps for an SRAM gate and its buffer, and 100 ps is
+taken as the largest lead of any gate, skew included. The gate's latch must
+capture ``ENA`` before ``CLK`` rises, and the table gives the time left for
+the enable.
+
+.. table:: Enable budget at SS
+
+   ==============================================================  ==========
+   Term                                                            Time
+   ==============================================================  ==========
+   period                                                          769 ps
+   setup uncertainty                                               -27 ps
+   lead of the gate's clock over the launching flop's              -100 ps
+   ``ENA`` setup of ``ICGx2``, 20 to 40 ps slews                   about -65 ps
+   clock to output of an RVT scan flop (section 21.3)              -113 ps
+   enable logic and wires                                          about 464 ps
+   ==============================================================  ==========
+
+A flop output or a few gates behind flops fit this with room to spare. An
+enable must not depend on an input port through logic alone, because a lane
+input may arrive 420 ps after the lane's clock (section 21.4). The sign-off's
+setup check times each ``ENA`` pin against the clock of its gate, so the
+budget is a design rule and needs no separate check.
+
+23.6 Clock tree and insertion
+-----------------------------
+
+In release 1.3 the SRAM clock pins leave their nets while the tree is built,
+and each SRAM then gets a ``BUFx16f``, fed from the net that feeds
+the leaf buffer whose register stands nearest to its clock pin. In release
+1.4 the clock-tree stage takes the SRAM gates' ``CLK`` pins off the tree
+instead, and the SRAM pins stay on their gates. After the tree is built each
+SRAM gate is hung on the feed of the nearest leaf buffer that is free-running,
+not on a leaf behind a gate, and a ``BUFx16f`` drives the SRAM pin from the
+gate's output. The ``rclk`` and ``wclk`` gates of a context SRAM each get a
+buffer. Bank gates are ordinary sinks of the tree, and the
+tree builder balances the flops behind them.
+
+A gate's clock is taken from high enough in the tree that no free-running
+sink is delayed to match the gated ones. An SRAM pin still sees the gate's
+delay, 31 to 37 ps at SS, on top of the path of release 1.3. The 595 ps of
+insertion is therefore split between the levels again with the gates' delay
+counted. The lane's tree of release 1.3 reaches its registers by 205.5 ps at
+SS, and one gate level brings the lane to about 245 ps, so the lane's budget
+becomes 255 ps. The top's share of release 1.3's flat insertion of 490.4 ps
+is about 285 ps, and it keeps 340 ps. The table gives the budgets of release
+1.4, with release 1.3's figures at SS for reference (runs 013 and 017).
+
+.. table:: Clock budgets of release 1.4
+
+   ==================================================  =========  =======
+   Level                                               Insertion  Skew
+   ==================================================  =========  =======
+   lane, ``clk`` pin to its registers and SRAM pins    255 ps     40 ps
+   top, PLL pin to the lanes' ``clk`` pins             340 ps     60 ps
+   block, PLL pin to any register                      595 ps     100 ps
+   release 1.3, lane                                   205.5 ps   27.3 ps
+   release 1.3, flat                                   490.4 ps   46.1 ps
+   ==================================================  =========  =======
+
+The block's targets of 595 ps and 100 ps do not change, and release 1.3's
+flat skew at FF was 29.7 ps.
+
+23.7 Scan, bring-up, clock switch and resets
+--------------------------------------------
+
+In shift mode ``scan_en`` is 1, so every gate is open and ``scan_clk``
+reaches every flop and SRAM. In capture the gates follow their enables, as in
+function. The clock switch and ``cmp_clock_mux`` stand upstream of every new
+gate, so at bring-up the gates pass ``ref_clk`` and the switch to the PLL
+works as in section 11.1. The switch's two gates are not changed. The engine
+reset reaches gated banks through the rule of section 23.4, and ``por_n``
+clears the engine through the same reset pipeline. The core clock keeps
+running during a reset (section 12.1), so a bank whose gate opens for the
+reset sees the reset's edges. Nothing at the ports changes, at either level.
+
+23.8 Spare groups
+-----------------
+
+Release 1.4 keeps release 1.3's spare rule and grid (section 22.2). Every
+logic cell lies within 20 um of the centre of a whole group, no group stands
+in a halo or a channel, and the cells are RVT and LVT only. The mix of a group
+is derived again from the gates that the patches of releases 1.1 and 1.3
+used. Release 1.1's patch was synthesized with the full library, and release
+1.3's was bound to spares. The table counts the logic cells of each patch by
+function (patch reports of both releases), against the groups of releases 1.3
+and 1.4.
+
+.. table:: Logic cells of the patches and the group mix
+
+   ==================================  ============  ============  ===========  ===========
+   Function                            Release 1.1   Release 1.3   Group, 1.3   Group, 1.4
+   ==================================  ============  ============  ===========  ===========
+   INV                                 89            5             2            4
+   NOR2                                2             2             1            2
+   AOI21                               2             1             1            1
+   OR2 to OR5                          14            0             none         none
+   AO32, AO332                         98            0             none         none
+   OA21, OA211, OA222, OA331, OA332    42            0             none         none
+   OAI22, AND3, AND4, XNOR2            9             0             none         none
+   NAND2, OAI21, AO22, XOR2, BUF       0             0             1 each       1 each
+   flops                               75            0             1            1
+   ==================================  ============  ============  ===========  ===========
+
+The inverter is the cell that both patches used most, 89 of release 1.1's 256
+logic cells and 5 of release 1.3's 8. Release 1.3's five inverters were
+wanted in one place, where the two nearest groups (``spare_g03`` and
+``spare_g05``) held four, so the fifth was bound to ``spare_g02_inv0``
+28.61 um away. With four inverters a group, the two nearest groups hold
+eight. NOR2 is release 1.3's second cell, and each of release 1.1's 14 OR
+gates needs at least a NOR2 and an inverter on the groups' types, so a group
+takes a second NOR2. A release 1.4 group therefore holds 15 cells in 5.616 um
+of row (two more ``INVx2`` of 0.216 um and a ``NOR2x1`` of 0.324 um). The functions are named ``inv0`` to ``inv3``, ``nor20`` and
+``nor21``, and the rest keep their names of section 22.1. On release 1.3's
+grid the lane holds about 19 groups (285 spare cells, 1.8% of its logic cells)
+and the top about 54 (810 cells, 3.4%). The plan of the release 1.4 build
+gives the final counts.
+
+Release 1.3 placed its groups in the routed layout. Release 1.4 places them
+as fixed cells after the power grid and the scan swap and before global
+placement, with the plan covering every free site of the region. Placement
+works round them and no later stage moves them. Scan stitching, the
+clock-tree stage's search for leaf registers and repair skip every instance
+with the ``spare_`` prefix. These rules live in stages of the release 1.4
+build only, so release 1.0's DEF digests and the builds of release 1.3 do not
+change. The spare flops keep their tied clock, scan input and scan enable,
+and the spare list of each level is a hand-off view as in release 1.3.
+
+23.9 Power estimate
+-------------------
+
+Gating the SRAM clocks alone scales each pin's 3.49 mW by the share of the
+workload in which its enable is high (section 23.1). The table gives the
+lane's estimate, with release 1.3's power on the same workload.
+
+.. table:: Lane power estimate of release 1.4, SRAM gates only (mW)
+
+   ===========================================  ===========  ====================================
+   Part                                         Release 1.3  Release 1.4
+   ===========================================  ===========  ====================================
+   SRAMs, fixed (``power.macro_mw``)            23.66        23.66
+   dictionary 0, clock pin and leakage          3.62         1.41 (3.49 x 0.368 + 0.13)
+   context SRAM 0, clock pins and leakage       7.12         3.93 (3.49 x (0.523 + 0.566) + 0.13)
+   four idle SRAMs, clock pins and leakage      17.98        0.52 (leakage only)
+   flops                                        5.85         5.85
+   clock tree                                   2.64         2.64, and the gates
+   other logic                                  1.92         1.92
+   lane                                         62.79        about 40
+   ===========================================  ===========  ====================================
+
+The SRAMs' 28.72 mW become 5.86 mW, and the lane comes to about 40 mW
+against its limit of 45.0 mW. The 8 gates and their buffers replace the 6
+SRAM clock buffers of release 1.3, which draw 0.18 mW together, and the
+buffers behind the gates switch only when enabled. The top's own cells keep
+their 13.83 mW, so the top comes to about 4 x 40 + 13.8 = 174 mW against its
+limit of 195.0 mW. The bank gates and a smaller clock tree give further
+margin, which is not counted.
+
+The estimate rests on the SRAM views, which charge the clock-pin energy on
+every edge that reaches a pin and nothing on an edge that does not. A
+compiled SRAM may draw less than its view while its chip enable is low, so
+the saving on silicon may be smaller than the views show. Like the sign-off
+figure, the estimate holds for the sign-off workloads at TT only, and it
+leaves out glitch power.
+
+23.10 Names
+-----------
+
+``make release-1.4-TARGET`` runs TARGET of release 1.4's flow. The table
+gives the release's names.
+
+.. table:: Names of release 1.4
+
+   ===================  ==================================================================
+   Item                 Name
+   ===================  ==================================================================
+   lane sign-off        ``signoff/cmp_lane_1300_lp.toml``, including
+                        ``signoff/cmp_lane_1300_lp.limits.toml``
+   top sign-off         ``signoff/surabaya_cmp_1300_lp.toml``, including
+                        ``signoff/surabaya_cmp_1300_lp.limits.toml``
+   locked limits        the grade's, with ``power_mw`` at most 45.0 (lane) and 195.0 (top)
+   RTL patch            ``eco/release_1.4.patch``, applied after ``eco/release_1.1.patch``
+                        and ``eco/release_1.3.patch``
+   patched sources      ``build/eco_1.4/source``
+   lane build folder    ``build/cmp_lane_1300_lp``
+   top build folder     ``build/surabaya_cmp_1300_lp``
+   hand-off             ``make release-1.4-handoff``, into ``build/handoff_1.4``
+   power tables         ``scripts/power_table``, with ``--before`` and ``--after``
+   ===================  ==================================================================
+
+23.11 What stays
+----------------
+
+The function, the ports of both levels, the outlines, the lane's signal pins
+and pin order, the macro places and orientations, the PLL's place, halo,
+keep-out and supply, the routing layers, the grids and the bumps stay as in
+release 1.3. So do the grade's clocks, modes, constraints and port budgets,
+and the testbenches and cases. Placement, clock trees and routing are laid
+out again at both levels. Every target of the 1.3 GHz grade holds with its
+locked limits, and the release 1.4 sign-off holds the lane to release 1.3's
+ports, pins, pin order and outline.
