@@ -49,10 +49,14 @@ endif
 ifeq ($(GRADE),1300)
 include flow/release_1.3.mk
 endif
+ifeq ($(RELEASE),1.4)
+include flow/release_1.4.mk
+endif
 
 # ------------------------------------------------------------------------------
 # Clean
 # ------------------------------------------------------------------------------
 clean:
 	rm -rf $(LANE) $(TOP) $(LANE_ECO) $(TOP_ECO) $(BUILD)/eco $(GRADE_FOLDERS) \
-	       $(LANE_SPARE) $(TOP_SPARE) $(TOP_METAL) $(BUILD)/eco_1.3 $(addprefix $(BUILD)/,checks_1.3 flat_1.3 handoff_1.3)
+	       $(LANE_SPARE) $(TOP_SPARE) $(TOP_METAL) $(BUILD)/eco_1.3 $(addprefix $(BUILD)/,checks_1.3 flat_1.3 handoff_1.3) \
+	       $(addprefix $(BUILD)/,cmp_lane_1300_lp surabaya_cmp_1300_lp eco_1.4 flow_1.4 checks_1.4 flat_1.4 handoff_1.4)

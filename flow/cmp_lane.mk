@@ -22,6 +22,11 @@ LANE_CELL_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                         $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(GRADE_CELL_LEFS)
 LANE_CELL_GDS         = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
                         $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(GRADE_CELL_GDS)
+LANE_SWAPPED         ?= 6_scan_swap
+LANE_LP_SETTINGS     ?=
+LANE_PLACE_SCRIPT    ?= flow/global_place.tcl
+LANE_STITCH_SCRIPT   ?= flow/scan_stitch.tcl
+LANE_CTS_SCRIPT      ?= flow/cts.tcl
 LANE_VIEWS            = $(LANE)/views/cmp_lane.lef $(LANE)/views/cmp_lane_slow.lib \
                         $(LANE)/views/cmp_lane_typical.lib $(LANE)/views/cmp_lane_fast.lib
 
@@ -97,10 +102,10 @@ $(eval $(call lane_stamp,3_pins,$(LANE)/2_macros.odb $(LANE_LAYOUT_INPUTS) flow/
 $(eval $(call lane_stamp,4_taps,$(LANE)/3_pins.odb $(LANE_LAYOUT_INPUTS) flow/taps.tcl,$(LANE_LAYOUT_SETTINGS)))
 $(eval $(call lane_stamp,5_pdn,$(LANE)/4_taps.odb $(LANE_LAYOUT_INPUTS) flow/cmp_lane/pdn.tcl,$(LANE_LAYOUT_SETTINGS) LANE_GRID))
 $(eval $(call lane_stamp,6_scan_swap,$(LANE)/5_pdn.odb $(LANE_LAYOUT_INPUTS) flow/scan_swap.tcl,$(LANE_LAYOUT_SETTINGS) SCAN_EXCLUDE))
-$(eval $(call lane_stamp,7_global_place,$(LANE)/6_scan_swap.odb $(LANE_LAYOUT_INPUTS) flow/global_place.tcl,$(LANE_LAYOUT_SETTINGS) ROUTING_LAYERS PLACE_DENSITY))
-$(eval $(call lane_stamp,8_scan_stitch,$(LANE)/7_global_place.odb $(LANE_LAYOUT_INPUTS) flow/scan_stitch.tcl,$(LANE_LAYOUT_SETTINGS) SCAN_CHAINS))
+$(eval $(call lane_stamp,7_global_place,$(LANE)/$(LANE_SWAPPED).odb $(LANE_LAYOUT_INPUTS) $(LANE_PLACE_SCRIPT),$(LANE_LAYOUT_SETTINGS) ROUTING_LAYERS PLACE_DENSITY))
+$(eval $(call lane_stamp,8_scan_stitch,$(LANE)/7_global_place.odb $(LANE_LAYOUT_INPUTS) $(LANE_STITCH_SCRIPT),$(LANE_LAYOUT_SETTINGS) SCAN_CHAINS))
 $(eval $(call lane_stamp,9_detail_place,$(LANE)/8_scan_stitch.odb $(LANE_LAYOUT_INPUTS) flow/detail_place.tcl,$(LANE_LAYOUT_SETTINGS) ROUTING_LAYERS PORT_BUFFER))
-$(eval $(call lane_stamp,10_cts,$(LANE)/9_detail_place.odb $(LANE_LAYOUT_INPUTS) flow/cts.tcl,$(LANE_ROUTE_SETTINGS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_HUNG_PINS))
+$(eval $(call lane_stamp,10_cts,$(LANE)/9_detail_place.odb $(LANE_LAYOUT_INPUTS) $(LANE_CTS_SCRIPT),$(LANE_ROUTE_SETTINGS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_HUNG_PINS $(LANE_LP_SETTINGS)))
 $(eval $(call lane_stamp,11_global_route,$(LANE)/10_cts.odb $(LANE_LAYOUT_INPUTS) flow/global_route.tcl,$(LANE_ROUTE_SETTINGS)))
 $(eval $(call lane_stamp,12_detail_route,$(LANE)/11_global_route.odb $(LANE_LAYOUT_INPUTS) flow/detail_route.tcl,$(LANE_ROUTE_SETTINGS)))
 $(eval $(call lane_stamp,12_closure,$(LANE)/12_detail_route.odb $(LANE_LAYOUT_INPUTS) flow/closure.tcl,$(LANE_ROUTE_SETTINGS) CLOSURE_HOLD_MARGIN))
@@ -133,9 +138,9 @@ $(LANE)/5_pdn.odb: $(LANE_STAMPS)/5_pdn
 $(LANE)/6_scan_swap.odb: $(LANE_STAMPS)/6_scan_swap
 	$(call layout_stage,flow/scan_swap.tcl,$(LANE)/logs/6_scan_swap.log)
 $(LANE)/7_global_place.odb: $(LANE_STAMPS)/7_global_place
-	$(call layout_stage,flow/global_place.tcl,$(LANE)/logs/7_global_place.log)
+	$(call layout_stage,$(LANE_PLACE_SCRIPT),$(LANE)/logs/7_global_place.log)
 $(LANE)/8_scan_stitch.odb: $(LANE_STAMPS)/8_scan_stitch
-	$(call layout_stage,flow/scan_stitch.tcl,$(LANE)/logs/8_scan_stitch.log)
+	$(call layout_stage,$(LANE_STITCH_SCRIPT),$(LANE)/logs/8_scan_stitch.log)
 $(LANE)/9_detail_place.odb $(LANE)/9_detail_place.def &: $(LANE_STAMPS)/9_detail_place
 	$(call layout_stage,flow/detail_place.tcl,$(LANE)/logs/9_detail_place.log)
 
@@ -143,7 +148,7 @@ $(LANE)/9_detail_place.odb $(LANE)/9_detail_place.def &: $(LANE_STAMPS)/9_detail
 # Clock tree and routing
 # ------------------------------------------------------------------------------
 $(LANE)/10_cts.odb: $(LANE_STAMPS)/10_cts
-	$(call layout_stage,flow/cts.tcl,$(LANE)/logs/10_cts.log)
+	$(call layout_stage,$(LANE_CTS_SCRIPT),$(LANE)/logs/10_cts.log)
 $(LANE)/11_global_route.odb: $(LANE_STAMPS)/11_global_route
 	$(call layout_stage,flow/global_route.tcl,$(LANE)/logs/11_global_route.log)
 $(LANE)/12_detail_route.odb: $(LANE_STAMPS)/12_detail_route

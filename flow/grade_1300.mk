@@ -105,3 +105,39 @@ HANDOFF_EXTRA         = $(LANE_SPARE)/spares.csv:cmp_lane_spares.csv \
                         $(TOP_METAL)/spares.csv:surabaya_cmp_spares.csv \
                         $(TOP_METAL)/reports/changed_masks.txt:changed_masks.txt
 endif
+
+# ------------------------------------------------------------------------------
+# Release 1.4
+# ------------------------------------------------------------------------------
+# "make release-1.4-TARGET" makes TARGET of release 1.4: both levels laid out
+# again from the clock-gated RTL, with spare groups fixed before placement,
+# in folders of their own (flow/release_1.4.mk).
+ifeq ($(RELEASE),1.4)
+GRADE_SUFFIX          = _1.4
+ECO14                 = $(BUILD)/eco_1.4
+ECO14_SOURCE          = $(ECO14)/source
+LANE                  = $(BUILD)/cmp_lane_1300_lp
+TOP                   = $(BUILD)/surabaya_cmp_1300_lp
+PICTURES              = $(BUILD)/flow_1.4
+LANE_RTL              = $(addprefix $(ECO14_SOURCE)/,$(shell sed -n 's|^ *"\(rtl/[^"]*\)".*|\1|p' designs/cmp_lane.json) \
+                          rtl/cmp_clock_gate.sv)
+TOP_RTL               = $(addprefix $(ECO14_SOURCE)/,$(RTL))
+LANE_SWAPPED          = 6_spares
+LANE_PLACE_SCRIPT     = flow/lp/global_place.tcl
+LANE_STITCH_SCRIPT    = flow/lp/scan_stitch.tcl
+LANE_CTS_SCRIPT       = flow/lp/cts.tcl
+TOP_SWAPPED           = 6_spares
+TOP_PLACE_SCRIPT      = flow/lp/global_place.tcl
+TOP_STITCH_SCRIPT     = flow/lp/scan_stitch.tcl
+TOP_CTS_SCRIPT        = flow/lp/top_cts.tcl
+LANE_CONFIG           = cmp_lane_1300_lp
+SIGNOFF_LANE          = cmp_lane_1300_lp
+SIGNOFF_TOP           = surabaya_cmp_1300_lp
+EARLY_LANE            = cmp_lane_1300_lp
+EARLY_TOP             = surabaya_cmp_1300_lp
+RELEASE_LANE          = $(LANE)
+RELEASE_LANE_DB       = $(LANE)/14_final.odb
+RELEASE_TOP_GDS       = $(TOP)/final.gds
+RELEASE_BUILD         = release-1.4
+HANDOFF_EXTRA         = $(LANE)/spares.csv:cmp_lane_spares.csv $(TOP)/spares.csv:surabaya_cmp_spares.csv
+endif

@@ -26,6 +26,10 @@ TOP_CELL_LEFS         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                         $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(GRADE_CELL_LEFS)
 TOP_CELL_GDS          = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
                         $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(GRADE_CELL_GDS)
+TOP_SWAPPED          ?= 6_scan_swap
+TOP_PLACE_SCRIPT     ?= flow/global_place.tcl
+TOP_STITCH_SCRIPT    ?= flow/scan_stitch.tcl
+TOP_CTS_SCRIPT       ?= flow/surabaya_cmp/cts.tcl
 LANE_VIEWS           ?= $(LANE)/views/cmp_lane.lef $(LANE)/views/cmp_lane_slow.lib \
                         $(LANE)/views/cmp_lane_typical.lib $(LANE)/views/cmp_lane_fast.lib
 
@@ -102,10 +106,10 @@ $(eval $(call top_stamp,3_pins,$(TOP)/2_macros.odb $(TOP_SESSION) flow/surabaya_
 $(eval $(call top_stamp,4_taps,$(TOP)/3_pins.odb $(TOP_SESSION) flow/taps.tcl,$(TOP_LAYOUT_SETTINGS)))
 $(eval $(call top_stamp,5_pdn,$(TOP)/4_taps.odb $(TOP_SESSION) flow/surabaya_cmp/pdn.tcl,$(TOP_LAYOUT_SETTINGS)))
 $(eval $(call top_stamp,6_scan_swap,$(TOP)/5_pdn.odb $(TOP_SESSION) flow/scan_swap.tcl,$(TOP_LAYOUT_SETTINGS) SCAN_EXCLUDE))
-$(eval $(call top_stamp,7_global_place,$(TOP)/6_scan_swap.odb $(TOP_SESSION) flow/global_place.tcl,$(TOP_LAYOUT_SETTINGS) ROUTING_LAYERS PLACE_DENSITY))
-$(eval $(call top_stamp,8_scan_stitch,$(TOP)/7_global_place.odb $(TOP_SESSION) flow/scan_stitch.tcl,$(TOP_LAYOUT_SETTINGS) SCAN_CHAINS))
+$(eval $(call top_stamp,7_global_place,$(TOP)/$(TOP_SWAPPED).odb $(TOP_SESSION) $(TOP_PLACE_SCRIPT),$(TOP_LAYOUT_SETTINGS) ROUTING_LAYERS PLACE_DENSITY))
+$(eval $(call top_stamp,8_scan_stitch,$(TOP)/7_global_place.odb $(TOP_SESSION) $(TOP_STITCH_SCRIPT),$(TOP_LAYOUT_SETTINGS) SCAN_CHAINS))
 $(eval $(call top_stamp,9_detail_place,$(TOP)/8_scan_stitch.odb $(TOP_SESSION) flow/detail_place.tcl,$(TOP_LAYOUT_SETTINGS) ROUTING_LAYERS))
-$(eval $(call top_stamp,10_cts,$(TOP)/9_detail_place.odb $(TOP_SESSION) flow/surabaya_cmp/cts.tcl,$(TOP_ROUTE_SETTINGS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_LANE_BUFFERS))
+$(eval $(call top_stamp,10_cts,$(TOP)/9_detail_place.odb $(TOP_SESSION) $(TOP_CTS_SCRIPT),$(TOP_ROUTE_SETTINGS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_LANE_BUFFERS))
 $(eval $(call top_stamp,11_global_route,$(TOP)/10_cts.odb $(TOP_SESSION) flow/global_route.tcl,$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stamp,12_detail_route,$(TOP)/11_global_route.odb $(TOP_SESSION) flow/detail_route.tcl,$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stamp,12_closure,$(TOP)/12_detail_route.odb $(TOP_SESSION) flow/closure.tcl,$(TOP_ROUTE_SETTINGS) CLOSURE_HOLD_MARGIN))
@@ -137,9 +141,9 @@ $(TOP)/5_pdn.odb $(TOP)/bumps.csv $(TOP)/sources.csv $(TOP)/surabaya_cmp_sources
 $(TOP)/6_scan_swap.odb: $(TOP_STAMPS)/6_scan_swap
 	$(call layout_stage,flow/scan_swap.tcl,$(TOP)/logs/6_scan_swap.log)
 $(TOP)/7_global_place.odb: $(TOP_STAMPS)/7_global_place
-	$(call layout_stage,flow/global_place.tcl,$(TOP)/logs/7_global_place.log)
+	$(call layout_stage,$(TOP_PLACE_SCRIPT),$(TOP)/logs/7_global_place.log)
 $(TOP)/8_scan_stitch.odb: $(TOP_STAMPS)/8_scan_stitch
-	$(call layout_stage,flow/scan_stitch.tcl,$(TOP)/logs/8_scan_stitch.log)
+	$(call layout_stage,$(TOP_STITCH_SCRIPT),$(TOP)/logs/8_scan_stitch.log)
 $(TOP)/9_detail_place.odb $(TOP)/9_detail_place.def &: $(TOP_STAMPS)/9_detail_place
 	$(call layout_stage,flow/detail_place.tcl,$(TOP)/logs/9_detail_place.log)
 
@@ -147,7 +151,7 @@ $(TOP)/9_detail_place.odb $(TOP)/9_detail_place.def &: $(TOP_STAMPS)/9_detail_pl
 # Clock tree and routing
 # ------------------------------------------------------------------------------
 $(TOP)/10_cts.odb: $(TOP_STAMPS)/10_cts
-	$(call layout_stage,flow/surabaya_cmp/cts.tcl,$(TOP)/logs/10_cts.log)
+	$(call layout_stage,$(TOP_CTS_SCRIPT),$(TOP)/logs/10_cts.log)
 $(TOP)/11_global_route.odb: $(TOP_STAMPS)/11_global_route
 	$(call layout_stage,flow/global_route.tcl,$(TOP)/logs/11_global_route.log)
 $(TOP)/12_detail_route.odb: $(TOP_STAMPS)/12_detail_route

@@ -1,0 +1,71 @@
+# ==============================================================================
+# release_1.4.mk                    Clock-gated revision of the 1.3 GHz grade
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+# The clock gates are a patch on top of the patches of releases 1.1 and 1.3,
+# applied to a copy of the sources of its own.
+ECO14_PATCH           = eco/release_1.4.patch
+
+eco14-source: $(ECO14_SOURCE)/design.json
+
+.PHONY: eco14-source
+
+$(eval $(call stage_stamp,$(ECO14)/stamps/source,$(ECO_PATCH) $(ECO13_PATCH) $(ECO14_PATCH) scripts/eco_design_files $(sort $(shell find $(ECO_COPIED) -type f)),))
+
+$(ECO14_SOURCE)/design.json: $(ECO14)/stamps/source
+	rm -rf $(ECO14_SOURCE)
+	mkdir -p $(ECO14_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO14_SOURCE)/
+	patch -s -p1 -d $(ECO14_SOURCE) < $(ECO_PATCH)
+	patch -s -p1 -d $(ECO14_SOURCE) < $(ECO13_PATCH)
+	patch -s -p1 -d $(ECO14_SOURCE) < $(ECO14_PATCH)
+	scripts/eco_design_files --copy $(ECO14_SOURCE) design.json designs/cmp_lane.json
+
+$(sort $(LANE_RTL) $(TOP_RTL)): $(ECO14_SOURCE)/design.json ;
+
+# ------------------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------------------
+# Release 1.3's grid, with release 1.4's mix of cells, fixed on the rows
+# after the power grid and scan swap and before global placement.
+$(LANE)/%: export SPARE_PLAN_ARGS = $(LANE_SPARE_GRID) $(foreach lef,$(SPARE_CELL_LEFS) $(SRAM_LEFS),--lef $(lef))
+
+$(eval $(call lane_stamp,6_spares,$(LANE)/6_scan_swap.odb $(LANE_LAYOUT_INPUTS) flow/lp/spares.tcl scripts/spare_plan $(SPARE_CELL_LEFS) $(SRAM_LEFS),$(LANE_LAYOUT_SETTINGS) SPARE_PLAN_ARGS))
+
+$(LANE)/6_spares.odb $(LANE)/spares.csv &: $(LANE_STAMPS)/6_spares
+	$(call layout_stage,flow/lp/spares.tcl,$(LANE)/logs/6_spares.log)
+
+$(TOP)/%: export SPARE_PLAN_ARGS = $(TOP_SPARE_GRID) $(foreach lef,$(SPARE_CELL_LEFS) $(TOP_MACRO_LEFS),--lef $(lef))
+
+$(eval $(call top_stamp,6_spares,$(TOP)/6_scan_swap.odb $(TOP_SESSION) flow/lp/spares.tcl scripts/spare_plan $(SPARE_CELL_LEFS) $(TOP_MACRO_LEFS),$(TOP_LAYOUT_SETTINGS) SPARE_PLAN_ARGS))
+
+$(TOP)/6_spares.odb $(TOP)/spares.csv &: $(TOP_STAMPS)/6_spares
+	$(call layout_stage,flow/lp/spares.tcl,$(TOP)/logs/6_spares.log)
+
+# ------------------------------------------------------------------------------
+# Checks of the spare groups
+# ------------------------------------------------------------------------------
+# Distance and contents, ties and the floorplan's spare exemption, on the
+# final DEF of each level, and the ties once more on the stitched lane.
+CHECKS14              = $(BUILD)/checks_1.4
+
+checks-spares-1.4:
+	@mkdir -p $(CHECKS14)
+	@failed=0; \
+	for level in $(LANE) $(TOP); do \
+	  name=$$(basename $$level); \
+	  $(SPARE_CHECK) --distance --def $$level/final.def --list $$level/spares.csv > $(CHECKS14)/distance_$$name.log || failed=1; \
+	  $(SPARE_CHECK) --tied --def $$level/final.def --list $$level/spares.csv > $(CHECKS14)/tied_$$name.log || failed=1; \
+	  cat $(CHECKS14)/distance_$$name.log $(CHECKS14)/tied_$$name.log; \
+	done; \
+	$(FLOORPLAN_CHECK) --def $(LANE)/final.def --settings flow/cmp_lane.mk --netlist $(LANE)/cmp_lane.v \
+	  --spares $(LANE)/spares.csv > $(CHECKS14)/floorplan_cmp_lane.log || failed=1; \
+	$(FLOORPLAN_CHECK) --def $(TOP)/final.def --settings flow/surabaya_cmp.mk \
+	  --spares $(TOP)/spares.csv > $(CHECKS14)/floorplan_surabaya_cmp.log || failed=1; \
+	cat $(CHECKS14)/floorplan_*.log; \
+	exit $$failed
+
+.PHONY: checks-spares-1.4
