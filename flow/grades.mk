@@ -25,12 +25,17 @@ grades: $(addprefix grade-,$(GRADES))
 release-1.3-%: eco-source
 	$(MAKE) --no-print-directory GRADE=1300 RELEASE=1.3 $*
 
+# Release 1.4 is the 1.3 GHz grade laid out again with clock gates.
+release-1.4-%: eco-source
+	$(MAKE) --no-print-directory GRADE=1300 RELEASE=1.4 $*
+
 # ------------------------------------------------------------------------------
 # Sign-off of each grade
 # ------------------------------------------------------------------------------
 # The grade's levels, its own checks, flat timing and its hand-off, each run
 # even when an earlier one fails.
-signoff-grades: $(addsuffix -signoff-grade,$(addprefix grade-,$(GRADES))) release-1.3-signoff-release
+signoff-grades: $(addsuffix -signoff-grade,$(addprefix grade-,$(GRADES))) release-1.3-signoff-release \
+                release-1.4-signoff-release
 
 # CI places each grade's levels, checks their constraints and runs the
 # early sign-off on them.

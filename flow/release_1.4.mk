@@ -38,6 +38,9 @@ $(eval $(call lane_stamp,6_spares,$(LANE)/6_scan_swap.odb $(LANE_LAYOUT_INPUTS) 
 $(LANE)/6_spares.odb $(LANE)/spares.csv &: $(LANE_STAMPS)/6_spares
 	$(call layout_stage,flow/lp/spares.tcl,$(LANE)/logs/6_spares.log)
 
+# The top's timing ECO keeps 10 ps of setup for the sign-off's extraction.
+$(TOP)/%: export CLOSURE_SETUP_MARGIN = 10
+
 $(TOP)/%: export SPARE_PLAN_ARGS = $(TOP_SPARE_GRID) $(foreach lef,$(SPARE_CELL_LEFS) $(TOP_MACRO_LEFS),--lef $(lef))
 
 $(eval $(call top_stamp,6_spares,$(TOP)/6_scan_swap.odb $(TOP_SESSION) flow/lp/spares.tcl scripts/spare_plan $(SPARE_CELL_LEFS) $(TOP_MACRO_LEFS),$(TOP_LAYOUT_SETTINGS) SPARE_PLAN_ARGS))
@@ -69,3 +72,29 @@ checks-spares-1.4:
 	exit $$failed
 
 .PHONY: checks-spares-1.4
+
+# ------------------------------------------------------------------------------
+# Release 1.4 sign-off
+# ------------------------------------------------------------------------------
+# Made as "make release-1.4-signoff-release": the two levels, the checks of
+# both layouts, flat timing on the hand-off files and the hand-off.
+signoff-release:
+	$(MAKE) -k signoff-levels-1.4 checks-1.4 flat-checks handoff
+
+signoff-levels-1.4: $(RELEASE_BUILD)
+	signoff run signoff/cmp_lane_1300_lp.toml
+	signoff run signoff/surabaya_cmp_1300_lp.toml
+
+release-1.4: lane top $(LANE)/spares.csv $(TOP)/spares.csv
+
+checks-1.4: checks-spares-1.4 check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
+            check-lef-pins-1.3
+
+# The lane's abstract keeps every signal pin of release 1.3's.
+check-lef-pins-1.3: $(LANE)/views/cmp_lane.lef
+	@mkdir -p $(CHECKS)
+	scripts/compare_lef_pins --macro cmp_lane --reference $(LANE_SPARE)/views/cmp_lane.lef \
+	  --lef $(LANE)/views/cmp_lane.lef > $(CHECKS)/lef_pins_1.3.log; \
+	  status=$$?; cat $(CHECKS)/lef_pins_1.3.log; exit $$status
+
+.PHONY: signoff-release signoff-levels-1.4 release-1.4 checks-1.4 check-lef-pins-1.3

@@ -30,6 +30,8 @@ TOP_SWAPPED          ?= 6_scan_swap
 TOP_PLACE_SCRIPT     ?= flow/global_place.tcl
 TOP_STITCH_SCRIPT    ?= flow/scan_stitch.tcl
 TOP_CTS_SCRIPT       ?= flow/surabaya_cmp/cts.tcl
+TOP_CLOSURE_SCRIPT   ?= flow/closure.tcl
+TOP_LP_SETTINGS      ?=
 LANE_VIEWS           ?= $(LANE)/views/cmp_lane.lef $(LANE)/views/cmp_lane_slow.lib \
                         $(LANE)/views/cmp_lane_typical.lib $(LANE)/views/cmp_lane_fast.lib
 
@@ -112,7 +114,7 @@ $(eval $(call top_stamp,9_detail_place,$(TOP)/8_scan_stitch.odb $(TOP_SESSION) f
 $(eval $(call top_stamp,10_cts,$(TOP)/9_detail_place.odb $(TOP_SESSION) $(TOP_CTS_SCRIPT),$(TOP_ROUTE_SETTINGS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_LANE_BUFFERS))
 $(eval $(call top_stamp,11_global_route,$(TOP)/10_cts.odb $(TOP_SESSION) flow/global_route.tcl,$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stamp,12_detail_route,$(TOP)/11_global_route.odb $(TOP_SESSION) flow/detail_route.tcl,$(TOP_ROUTE_SETTINGS)))
-$(eval $(call top_stamp,12_closure,$(TOP)/12_detail_route.odb $(TOP_SESSION) flow/closure.tcl,$(TOP_ROUTE_SETTINGS) CLOSURE_HOLD_MARGIN))
+$(eval $(call top_stamp,12_closure,$(TOP)/12_detail_route.odb $(TOP_SESSION) $(TOP_CLOSURE_SCRIPT),$(TOP_ROUTE_SETTINGS) CLOSURE_HOLD_MARGIN $(TOP_LP_SETTINGS)))
 $(eval $(call top_stamp,13_fill,$(TOP_ROUTED) $(TOP_SESSION) flow/fill.tcl,$(TOP_LAYOUT_SETTINGS) FILL_CELLS FILL_SOURCE))
 $(eval $(call top_stamp,14_final,$(TOP)/13_fill.odb $(TOP_SESSION) flow/final.tcl,$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stamp,power,$(TOP)/14_final.odb $(TOP)/bumps.csv $(TOP)/sources.csv $(TOP_SESSION) $(PLL_VIEWS)_tt.lib $(LANE)/views/cmp_lane_typical.lib flow/surabaya_cmp/power.tcl $(wildcard $(BUILD)/signoff/$(LANE_CONFIG)/report.json),$(TOP_LAYOUT_SETTINGS) MACRO_LIBS_TYPICAL LANE_POWER_MW LANE_SIGNOFF_REPORT PLL_POWER_MW))
@@ -157,7 +159,7 @@ $(TOP)/11_global_route.odb: $(TOP_STAMPS)/11_global_route
 $(TOP)/12_detail_route.odb: $(TOP_STAMPS)/12_detail_route
 	$(call layout_stage,flow/detail_route.tcl,$(TOP)/logs/12_detail_route.log)
 $(TOP)/12_closure.odb: $(TOP_STAMPS)/12_closure
-	$(call layout_stage,flow/closure.tcl,$(TOP)/logs/12_closure.log)
+	$(call layout_stage,$(TOP_CLOSURE_SCRIPT),$(TOP)/logs/12_closure.log)
 $(TOP)/13_fill.odb: $(TOP_STAMPS)/13_fill
 	$(call layout_stage,flow/fill.tcl,$(TOP)/logs/13_fill.log)
 
