@@ -60,8 +60,8 @@ checks-spares-1.4:
 	@failed=0; \
 	for level in $(LANE) $(TOP); do \
 	  name=$$(basename $$level); \
-	  $(SPARE_CHECK) --distance --def $$level/final.def --list $$level/spares.csv > $(CHECKS14)/distance_$$name.log || failed=1; \
-	  $(SPARE_CHECK) --tied --def $$level/final.def --list $$level/spares.csv > $(CHECKS14)/tied_$$name.log || failed=1; \
+	  $(SPARE_CHECK) --mix 1.4 --distance --def $$level/final.def --list $$level/spares.csv > $(CHECKS14)/distance_$$name.log || failed=1; \
+	  $(SPARE_CHECK) --mix 1.4 --tied --def $$level/final.def --list $$level/spares.csv > $(CHECKS14)/tied_$$name.log || failed=1; \
 	  cat $(CHECKS14)/distance_$$name.log $(CHECKS14)/tied_$$name.log; \
 	done; \
 	$(FLOORPLAN_CHECK) --def $(LANE)/final.def --settings flow/cmp_lane.mk --netlist $(LANE)/cmp_lane.v \
@@ -87,8 +87,15 @@ signoff-levels-1.4: $(RELEASE_BUILD)
 
 release-1.4: lane top $(LANE)/spares.csv $(TOP)/spares.csv
 
-checks-1.4: checks-spares-1.4 check-floorplan check-floorplan-selftest check-scan check-scan-selftest \
-            check-lef-pins-1.3
+checks-1.4: checks-spares-1.4 checks-spares-1.4-selftest check-floorplan-1.4 check-floorplan-selftest \
+            check-scan check-scan-selftest check-lef-pins-1.3
+
+# The placed levels hold the spare groups already, whose flops the floorplan
+# check exempts from its chain rules by the list.
+check-floorplan-1.4: $(LANE_PLACED) $(TOP_PLACED)
+	$(FLOORPLAN_CHECK) --def $(LANE)/9_detail_place.def --settings flow/cmp_lane.mk --netlist $(LANE)/cmp_lane.v \
+	  --spares $(LANE)/spares.csv
+	$(FLOORPLAN_CHECK) --def $(TOP)/9_detail_place.def --settings flow/surabaya_cmp.mk --spares $(TOP)/spares.csv
 
 # The lane's abstract keeps every signal pin of release 1.3's.
 check-lef-pins-1.3: $(LANE)/views/cmp_lane.lef
@@ -97,4 +104,16 @@ check-lef-pins-1.3: $(LANE)/views/cmp_lane.lef
 	  --lef $(LANE)/views/cmp_lane.lef > $(CHECKS)/lef_pins_1.3.log; \
 	  status=$$?; cat $(CHECKS)/lef_pins_1.3.log; exit $$status
 
-.PHONY: signoff-release signoff-levels-1.4 release-1.4 checks-1.4 check-lef-pins-1.3
+.PHONY: signoff-release signoff-levels-1.4 release-1.4 checks-1.4 check-lef-pins-1.3 check-floorplan-1.4
+
+# Release 1.3's lane holds groups of the old mix, which the check of the new
+# mix must reject as short of cells.
+checks-spares-1.4-selftest:
+	@mkdir -p $(CHECKS14)
+	@if $(SPARE_CHECK) --mix 1.4 --distance --def $(LANE_SPARE)/final.def --list $(LANE_SPARE)/spares.csv \
+	     > $(CHECKS14)/selftest_mix.log; then \
+	  echo "selftest: the check of the new mix passed release 1.3's groups"; exit 1; fi
+	@grep "^FAIL whole groups" $(CHECKS14)/selftest_mix.log
+	@echo "selftest: the check of the new mix fails on release 1.3's groups"
+
+.PHONY: checks-spares-1.4-selftest
