@@ -27,6 +27,20 @@ cmp_lane_1300,setup_slack_ns,0.030399
 cmp_lane_1300,synth_cells,12872
 cmp_lane_1300,timed_endpoints,26444
 cmp_lane_1300,wire_length_um,106732
+cmp_lane_1300_lp,bench_cycles,826
+cmp_lane_1300_lp,bench_lane_flush_edges,14
+cmp_lane_1300_lp,cell_area_um2,2627.71
+cmp_lane_1300_lp,core_area_um2,10238.7
+cmp_lane_1300_lp,die_area_um2,10238.7
+cmp_lane_1300_lp,excepted_endpoints,0
+cmp_lane_1300_lp,exceptions,2
+cmp_lane_1300_lp,hold_slack_ns,0.012878
+cmp_lane_1300_lp,period_ns,0.769
+cmp_lane_1300_lp,power_mw,39.8386
+cmp_lane_1300_lp,setup_slack_ns,0.035929
+cmp_lane_1300_lp,synth_cells,12950
+cmp_lane_1300_lp,timed_endpoints,26476
+cmp_lane_1300_lp,wire_length_um,108084
 cmp_lane_1300_spare,bench_cycles,826
 cmp_lane_1300_spare,bench_lane_flush_edges,14
 cmp_lane_1300_spare,cell_area_um2,2611.85
