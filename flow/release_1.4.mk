@@ -88,7 +88,7 @@ signoff-levels-1.4: $(RELEASE_BUILD)
 release-1.4: lane top $(LANE)/spares.csv $(TOP)/spares.csv
 
 checks-1.4: checks-spares-1.4 checks-spares-1.4-selftest check-floorplan-1.4 check-floorplan-selftest \
-            check-scan check-scan-selftest check-lef-pins-1.3
+            check-scan check-scan-selftest check-lef-pins-1.3 check-sram-clocks-1.4 check-sram-clocks-1.4-selftest
 
 # The placed levels hold the spare groups already, whose flops the floorplan
 # check exempts from its chain rules by the list.
@@ -117,3 +117,46 @@ checks-spares-1.4-selftest:
 	@echo "selftest: the check of the new mix fails on release 1.3's groups"
 
 .PHONY: checks-spares-1.4-selftest
+
+# ------------------------------------------------------------------------------
+# Memory clocks and pictures
+# ------------------------------------------------------------------------------
+# Each SRAM clock pin of the final lane with its driver and that driver's
+# clock gate. Release 1.2's lane, whose memory buffers hang on the tree
+# without a gate, must fail it.
+check-sram-clocks-1.4: $(LANE)/reports/sram_clocks.txt
+	cat $<
+
+check-sram-clocks-1.4-selftest: $(LANE)/reports/sram_clocks_selftest.txt
+	cat $<
+
+$(LANE)/reports/sram_clocks.txt: $(LANE)/14_final.odb flow/lp/sram_clocks.tcl
+	$(call layout_stage,flow/lp/sram_clocks.tcl,$(LANE)/logs/sram_clocks.log)
+
+$(LANE)/reports/sram_clocks_selftest.txt: $(BUILD)/cmp_lane_1300/14_final.odb flow/lp/sram_clocks.tcl
+	@mkdir -p $(CHECKS14)/sram_clocks_selftest
+	@if RESULTS_DIR=$(BUILD)/cmp_lane_1300 REPORTS_DIR=$(CHECKS14)/sram_clocks_selftest \
+	     $(call layout_stage,flow/lp/sram_clocks.tcl,$(CHECKS14)/sram_clocks_selftest/check.log) > /dev/null; then \
+	  echo "selftest: the listing passed release 1.2's ungated lane"; exit 1; fi
+	@{ grep -o "[0-9]* SRAM clock pins without a clock gate.*" $(CHECKS14)/sram_clocks_selftest/check.log | head -n 1; \
+	   echo "selftest: the listing fails on release 1.2's ungated lane"; } > $@
+
+$(PICTURES)/cmp_lane_gates.png: $(LANE)/final.def flow/lp/image.tcl
+	mkdir -p $(PICTURES)
+	MACRO_LEFS="$(SRAM_LEFS)" IMAGE_FILE=$@ IMAGE_DEF=$(LANE)/final.def IMAGE_HEIGHT=$(UNITS_IMAGE_HEIGHT) \
+	  $(call layout_image,flow/lp/image.tcl,$(LANE)/logs/gates_image.log)
+$(PICTURES)/surabaya_cmp_gates.png: $(TOP)/final.def flow/lp/image.tcl
+	mkdir -p $(PICTURES)
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" IMAGE_FILE=$@ IMAGE_DEF=$(TOP)/final.def IMAGE_HEIGHT=$(UNITS_IMAGE_HEIGHT) \
+	  $(call layout_image,flow/lp/image.tcl,$(TOP)/logs/gates_image.log)
+
+doc/images/cmp_lane_1300_lp.png: $(PICTURES)/cmp_lane_gates.png
+	mkdir -p doc/images
+	convert $< -level 0%,75% -colors 96 -define png:exclude-chunks=date,time $@
+doc/images/surabaya_cmp_1300_lp.png: $(PICTURES)/surabaya_cmp_gates.png
+	mkdir -p doc/images
+	convert $< -level 0%,75% -colors 96 -define png:exclude-chunks=date,time $@
+
+gate-pictures: doc/images/cmp_lane_1300_lp.png doc/images/surabaya_cmp_1300_lp.png
+
+.PHONY: check-sram-clocks-1.4 check-sram-clocks-1.4-selftest gate-pictures
