@@ -59,3 +59,7 @@ FF), top setup ``s_axis_tdata[116]`` to ``u_ingress.beat_data[116]`` at
 ``.ci/run`` passed from a clean clone of commit 165796f with an empty
 ``HOME`` in 852 s, while this run shared the machine. ``signoff run
 --release`` was not run on release 1.3.
+
+The release run's DRC judged 4 of the 11 windows that hold a shape changed
+by step B. Two further draws of that configuration's DRC (seeds 1607 and
+7267) judged the other 7, and every one of the 11 passed (run 020).
