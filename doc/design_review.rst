@@ -192,9 +192,9 @@ B's list of 640 spares fails once ``spare_g02_inv0`` is put back (22).
 
 The plan for release 1.4, clock gating of specification section 23, was
 reviewed against the requirements, the plan and the specification. Its
-findings are numbered on from the release 1.3 review. No run of release 1.4
-has been made yet, so each row names the check or run that is to cover the
-finding.
+findings are numbered on from the release 1.3 review. Each row names the
+check or run that is to cover the finding, and the paragraphs after the
+table say which of them have run.
 
 .. table:: Release 1.4 review findings
 
@@ -230,3 +230,24 @@ finding.
                                                                               insertion is split between the levels again
                                                                               with the gates' delay counted
    ==  ===========================================================  ========  ==============================================  ==========================================
+
+Runs 018 and 019 covered findings 24 to 26 on the layout of release 1.4,
+which gates the SRAM clock pins and no register bank. Finding 24: the
+stitch left all spare flops out and scan shift passed through the lane's 4
+chains and the top's 20; the spare, tie and floorplan checks passed on the
+placed and final DEFs; the clock-tree log names the free-running leaf of
+every SRAM gate. Finding 25: the sign-off equivalence and RTL checks proved
+both levels' layouts equal to the release 1.4 RTL; the power check gives
+each SRAM instance's figure (the idle SRAMs' clock pins draw nothing); and
+the listing of the final lane gives every SRAM clock pin its own
+``BUFx16f`` behind an ``ICGx2``, ``rclk`` and ``wclk`` apart. Finding 26:
+the sign-off electrical and clocks checks passed at both levels (lane clock
+slew 27.5 ps at most), and flat insertion and skew came to 490.3 ps and
+42.4 ps at SS.
+
+Finding 23 concerns the register-bank gates, which this layout does not
+have. The locked benches, with ``reset_mid``, ``cfg_error``,
+``switch_resets`` and ``lane_reset``, passed on the release 1.4 RTL with
+the SRAM gates in the sign-off runs of both levels, and on the RTL with the
+bank gates in scratch runs, which are not a sign-off. The equivalence of
+the RTL with the bank gates against release 1.3's is given in run 019.

@@ -179,6 +179,56 @@ low, so a fix that uses one must bring a clock to it.
 The 1.1 GHz grade of release 1.1 carries neither spares nor change request
 1.3. Its ``stat_cfg_error`` is set by an unknown opcode only.
 
+1.4 Views of release 1.4
+------------------------
+
+Release 1.4 is the 1.3 GHz grade of release 1.3 laid out again with clock
+gates on the SRAM clock pins (specification, section 23), with release
+1.3's function, outlines, pins, macro places, PLL, layers and bumps.
+``make release-1.4-handoff`` builds its views into ``build/handoff_1.4/``
+with the file names of section 1 and times them flat. Each view was compared
+with release 1.3's hand-off, as the table gives.
+
+.. table:: Views of release 1.4 against release 1.3
+
+   ============================  ===============  ===============================================================
+   View                          Against 1.3      How it was compared
+   ============================  ===============  ===============================================================
+   ``cmp_lane.lef``              equal            byte for byte, and ``check-lef-pins-1.3`` passes on its 160
+                                                  signal pins
+   ``cmp_lane.gds``              different        laid out again; lane sign-off DRC and LVS, top's on the merge
+   ``cmp_lane_<corner>.lib``     different        laid out again; the top's sign-off and flat timing read them
+   ``cmp_lane.v``, SPEF          different        eight clock gates and their buffers, laid out again
+   ``cmp_lane_<mode>.sdc``       same budgets     only the reference register of the port budgets differs
+   ``surabaya_cmp.gds``          different        laid out again; top sign-off DRC and LVS
+   ``surabaya_cmp.v``, SPEF      different        laid out again from the same top RTL
+   ``surabaya_cmp_<mode>.sdc``   same budgets     only the reference register of the port budgets differs
+   PLL views                     equal            byte for byte
+   ``cmp_lane_spares.csv``       different        21 groups of 15 cells (315 spares)
+   ``surabaya_cmp_spares.csv``   different        57 groups of 15 cells (855 spares)
+   ============================  ===============  ===============================================================
+
+On the sign-off's workloads the lane draws 39.84 mW at 769 ps (release 1.3:
+62.79 mW). The saving is in the SRAM clock pins, 5.09 mW in place of
+27.95 mW, because a gated SRAM receives an edge only in a cycle in which it
+reads or writes. The figure rests on the SRAM views, which charge a clock
+pin's energy on every edge that reaches it. A compiled SRAM with its enable
+low may draw less than its view, so the saving on silicon may be smaller,
+and the fixed ``power.macro_mw`` figures of 3.55 and 4.73 mW are counted as
+before. The block's figure is in the README's targets table.
+
+The SRAM clock pins arrive about 30 ps later than in release 1.3 relative to
+the registers (413.8 to 520.0 ps at SS in flat timing), since each gate
+stands in front of its own ``BUFx16f``. The register insertion of 490.3 ps
+and skew of 42.4 ps at SS hold the block's limits of 595 and 100 ps.
+
+Each spare group now holds four inverters and two NOR2 gates beside a
+buffer, NAND2, AOI21, OAI21, AO22, XOR2, a scan flop, a TIEHI and a TIELO
+(15 cells). The groups were placed fixed before global placement on release
+1.3's grid, and every logic cell lies within 20 um of a whole group (19.1 um
+at most in the lane, 17.1 um at the top). Ties, names and the way a later
+fix uses them are as in release 1.3.
+
 2 Outline and Pins
 ==================
 

@@ -1857,7 +1857,33 @@ condition, so the gate removes only edges on which the register would hold.
 gated nets. The table of bank gates gives each gate's level, bank, flop count,
 enable and drive.
 
-.. gating table: filled from the RTL patch
+The layout of release 1.4 signed off so far (run 019) carries the SRAM gates
+of section 23.2 only, and its lane meets the power goal with them. The bank
+gates below form the next revision of ``eco/release_1.4.patch``. They passed
+the locked benches, coverage and mutants at both levels in scratch runs, and
+they have not been laid out. The table gives them with the share of the 826
+edges of the lane workload that each let through.
+
+.. table:: Register bank gates of the next revision
+
+   =====  ==========================================  =====  ========================================  ===================================  =====
+   Level  Gate                                        Drive  Enable                                    Drives                               Duty
+   =====  ==========================================  =====  ========================================  ===================================  =====
+   lane   ``u_tokens.u_fifo.g_group[0..3]``           5      push and write pointer bits 2:1           2 entries, 160 flops each            10%
+   lane   ``u_binarizer.u_queue.g_group[0..3]``       5      entry push and write pointer              1 entry, 78 flops each               2.5%
+   lane   ``u_packer.u_skid.g_group[0..3]``           5      ``c3_valid`` and write pointer bits 2:1   2 entries, 56 flops each             14%
+   lane   ``u_packer.u_accumulator_gate``             5      skid not empty, or reset                  ``acc``, ``fill``, ``started`` (71)  57%
+   lane   ``u_packer.u_p2_gate``                      5      skid not empty                            ``p2_*`` data (139)                  57%
+   lane   ``u_packer.u_hold_gate``                    5      ``p2_valid``, or reset                    hold, run, fields, hits (161)        57%
+   lane   ``u_packer.u_emitter_gate``                 5      ``p2_valid`` with carry, complete or      emitter outputs (257)                1.3%
+                                                             close
+   lane   ``u_output.u_fifo.g_group[0..3]``           5      ``emit`` and write pointer bits 2:1       2 entries, 130 flops each            0.3%
+   lane   ``u_output.u_data_gate``                    5      ``send``                                  ``out_data`` (64)                    1.3%
+   lane   ``u_lookup.u_seed_gate``                    4      seed write, or reset                      ``seeds`` (32)                       rare
+   top    ``u_merger.g_lane[0..3].g_half[0..1]``      5      lane's word valid and pointer bit 2       4 entries, 260 flops each            not run
+   top    ``u_parser.u_table_gate``                   5      configuration beat, or reset              descriptors, field enables (195)     not run
+   top    ``u_steering.u_map_gate``                   5      ``map_write``, or reset                   column map (64)                      not run
+   =====  ==========================================  =====  ========================================  ===================================  =====
 
 23.4 Reset rule
 ---------------

@@ -41,4 +41,4 @@ signoff-grades: $(addsuffix -signoff-grade,$(addprefix grade-,$(GRADES))) releas
 # early sign-off on them.
 # One make of each grade runs both, so that its levels are built once even
 # when CI runs steps side by side.
-grade-ci: $(addsuffix -ci-grade,$(addprefix grade-,$(GRADES)))
+grade-ci: $(addsuffix -ci-grade,$(addprefix grade-,$(GRADES))) release-1.4-ci-release

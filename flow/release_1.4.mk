@@ -160,3 +160,13 @@ doc/images/surabaya_cmp_1300_lp.png: $(PICTURES)/surabaya_cmp_gates.png
 gate-pictures: doc/images/cmp_lane_1300_lp.png doc/images/surabaya_cmp_1300_lp.png
 
 .PHONY: check-sram-clocks-1.4 check-sram-clocks-1.4-selftest gate-pictures
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+# The bench, coverage and mutants of the release 1.4 RTL, from its patched
+# sources, at both levels.
+ci-release: signoff-function-cmp_lane_1300_lp signoff-function-surabaya_cmp_1300_lp
+signoff-function-cmp_lane_1300_lp signoff-function-surabaya_cmp_1300_lp: $(ECO14_SOURCE)/design.json
+
+.PHONY: ci-release
