@@ -115,6 +115,29 @@ surabaya_cmp_1300,setup_slack_ns,0.015447
 surabaya_cmp_1300,synth_cells,17244
 surabaya_cmp_1300,timed_endpoints,28027
 surabaya_cmp_1300,wire_length_um,206079
+surabaya_cmp_1300_lp,bench_cycles,9515
+surabaya_cmp_1300_lp,bench_data_end_ns,12866
+surabaya_cmp_1300_lp,bench_data_start_ns,9376
+surabaya_cmp_1300_lp,bench_fields_per_kcycle,533
+surabaya_cmp_1300_lp,bench_latency_lane0,23
+surabaya_cmp_1300_lp,bench_latency_lane1,43
+surabaya_cmp_1300_lp,bench_latency_lane2,23
+surabaya_cmp_1300_lp,bench_latency_lane3,53
+surabaya_cmp_1300_lp,bench_one_record_fields_per_kcycle,526
+surabaya_cmp_1300_lp,bench_one_record_steady_fields_per_kcycle,536
+surabaya_cmp_1300_lp,cell_area_um2,3545.14
+surabaya_cmp_1300_lp,core_area_um2,64593.4
+surabaya_cmp_1300_lp,die_area_um2,64593.4
+surabaya_cmp_1300_lp,excepted_endpoints,168
+surabaya_cmp_1300_lp,exceptions,25
+surabaya_cmp_1300_lp,hold_slack_ns,0.01411
+surabaya_cmp_1300_lp,max_delays_ns,3.307
+surabaya_cmp_1300_lp,period_ns,10
+surabaya_cmp_1300_lp,power_mw,173.162
+surabaya_cmp_1300_lp,setup_slack_ns,0.004357
+surabaya_cmp_1300_lp,synth_cells,17796
+surabaya_cmp_1300_lp,timed_endpoints,28027
+surabaya_cmp_1300_lp,wire_length_um,208978
 surabaya_cmp_1300_metal,bench_cycles,9515
 surabaya_cmp_1300_metal,bench_data_end_ns,12866
 surabaya_cmp_1300_metal,bench_data_start_ns,9376
