@@ -194,4 +194,16 @@ LEF equals release 1.3's byte for byte.
   rising edge through an ICG whose ``SE`` is held at 1, so the SRAM pins
   behind the gates are untimed in the project's own shift-mode run. The
   sign-off command times them.
-- ``signoff run --release`` was not run on release 1.4's configurations.
+- Equivalence of the release 1.4 RTL against release 1.3's, register by
+  register with the gates as enables, is not settled. In scratch runs the
+  equivalence tool proved the synthesized lane with the bank gates equal to
+  the SRAM-gated RTL, and the merger, steering and parser with their bank
+  gates equal to their release 1.3 RTL. Against the release 1.3 lane RTL it
+  reports the SRAM clock pins as different, because the SRAMs are black
+  boxes whose clock pins are now gated; the gates close only in cycles in
+  which the SRAM's enables are low, which the SRAM models ignore. A proof
+  that each gate's enable covers its SRAM's enables, or a run that takes
+  the gates as enables, was not finished this session, so the locked
+  benches, which pass at both levels, are the evidence for the SRAM gates.
+- ``signoff run --release`` was not run on release 1.4's configurations or
+  on release 1.3's, and ``make signoff`` was not run from a clean checkout.

@@ -52,6 +52,13 @@ spares, step A   5ddcc77  top    SIGNOFF PASS                 +15.5 ps          
 metal, step B    bb19bf7  top    SIGNOFF PASS                 +15.5 ps          0             +3.1 ps        0         0       24,445 cells    016
 flat timing 1.3  bb19bf7  both   flat, PASS                   +17.7 ps          0             +4.4 ps        none      none    none            016
 release 1.3      165796f  both   SIGNOFF PASS, all seven      +17.7 ps flat     0             +4.4 ps flat   0         0       as run 015      017
+lp trial         5ddbde1  lane   detailed placement           +32.3 ps          0             +0.4 ps ideal  none      none    14,362 cells    018
+lp trial         5ddbde1  top    detailed placement           -68.7 ps          not recorded  +5.2 ps ideal  none      none    22,985 cells    018
+lp sign-off      5ddbde1  lane   SIGNOFF PASS                 +35.9 ps          0             +12.9 ps       0         0       15,962 cells    019
+lp slack         5ddbde1  top    sign-off slack, FAIL         -2.9 ps           -5.5 ps       +14.1 ps       0         none    25,433 cells    019
+lp sign-off      80667b5  top    SIGNOFF PASS                 +4.4 ps           0             +14.1 ps       0         0       25,439 cells    019
+lp flat timing   80667b5  both   flat, PASS                   +5.2 ps           0             +14.3 ps       none      none    none            019
+DRC windows      165796f  top    DRC seeds 1607 and 7267      not timed         not timed     not timed      none      0       as run 016      020
 ===============  =======  =====  ===========================  ================  ============  =============  ========  ======  ==============  ======
 
 The sign-off command's own figures of the last passing runs stand in
