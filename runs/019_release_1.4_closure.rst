@@ -205,5 +205,14 @@ LEF equals release 1.3's byte for byte.
   that each gate's enable covers its SRAM's enables, or a run that takes
   the gates as enables, was not finished this session, so the locked
   benches, which pass at both levels, are the evidence for the SRAM gates.
+  A later scratch run, outside the project's files and not committed,
+  proved the RTL with the bank gates equal to release 1.3's at both levels,
+  register by register with the gates as enables. It folded each SRAM gate
+  into the SRAM's own enable and compared the synthesized netlists, and it
+  failed as it should on a gate enable tied to 0. Its enable mutant study
+  found one survivor that changes function: the lane seed gate without its
+  reset term keeps stale seeds across an engine reset, and no locked test
+  writes a seed, resets and then hashes. It is to be listed in
+  ``tb/pending`` when the bank gates are laid out.
 - ``signoff run --release`` was not run on release 1.4's configurations or
   on release 1.3's, and ``make signoff`` was not run from a clean checkout.
