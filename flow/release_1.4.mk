@@ -88,7 +88,8 @@ signoff-levels-1.4: $(RELEASE_BUILD)
 release-1.4: lane top $(LANE)/spares.csv $(TOP)/spares.csv
 
 checks-1.4: checks-spares-1.4 checks-spares-1.4-selftest check-floorplan-1.4 check-floorplan-selftest \
-            check-scan check-scan-selftest check-lef-pins-1.3 check-sram-clocks-1.4 check-sram-clocks-1.4-selftest
+            check-scan check-scan-selftest check-lef-pins-1.3 check-sram-clocks-1.4 check-sram-clocks-1.4-selftest \
+            equivalence-1.4 equivalence-1.4-selftest
 
 # The placed levels hold the spare groups already, whose flops the floorplan
 # check exempts from its chain rules by the list.
@@ -170,3 +171,8 @@ ci-release: signoff-function-cmp_lane_1300_lp signoff-function-surabaya_cmp_1300
 signoff-function-cmp_lane_1300_lp signoff-function-surabaya_cmp_1300_lp: $(ECO14_SOURCE)/design.json
 
 .PHONY: ci-release
+
+# ------------------------------------------------------------------------------
+# Release 1.4's RTL against release 1.3's
+# ------------------------------------------------------------------------------
+include flow/rtl14_equivalence.mk
