@@ -275,6 +275,23 @@ foreach kind $checks {
     }
 }
 
+# Enables at the clock gates: the worst path into any ICG's ENA pin, which the
+# slack above already holds, named on its own.
+set gate_enables [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] \
+    -filter "name == ENA"]
+puts [format "GATES    %-8s %-2s %d clock gate enables" $mode $corner [llength $gate_enables]]
+foreach kind $checks {
+    set name [dict get {max setup min hold} $kind]
+    set path [lindex [find_timing_paths -to $gate_enables -path_delay $kind -group_path_count 1] 0]
+    if {$path eq ""} {
+        fail "no timed path into a clock gate's ENA in $mode at $corner"
+        continue
+    }
+    puts [format "GATES    %-8s %-5s %-2s worst %9.1f ps from %s to %s" $mode $name $corner \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+}
+
 # ------------------------------------------------------------------------------
 # Clock insertion and skew
 # ------------------------------------------------------------------------------

@@ -49,6 +49,7 @@ proc pin_place {pin} {
 # chains clocked alike.
 set core_root [pin_net u_clock_control.u_test_mux.u_combine Y]
 set roots [list $core_root [[$block findBTerm ref_clk] getNet]]
+set bank_gates {}
 
 # Clock gates on the core root drive register banks of the top. Their output
 # nets are roots of their own, since the tree builder gives a gated net no
@@ -60,6 +61,7 @@ foreach inst [$block getInsts] {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
         lappend roots $gated
+        lappend bank_gates $inst
         puts "gated root [$gated getName] from [$inst getName]"
     }
 }
@@ -200,6 +202,8 @@ set stages {
     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
     {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
     {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+    {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+    {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 }
 
 proc insert_stage {cells} {
@@ -242,6 +246,128 @@ detailed_placement
 lassign [level_means] top lane
 puts [format "core tree held back by {%s}: top registers %.1f ps, lane registers %.1f ps (lane tree %.1f ps)" \
     $best $top $lane $lane_mean]
+
+# ------------------------------------------------------------------------------
+# Bank gates on feeds of their own
+# ------------------------------------------------------------------------------
+# A bank gate's flops arrive by the gate's delay and their own tree after the
+# gate's clock pin, which is longer than the core tree below its first net.
+# Each gate therefore gets a feed of its own, like a lane: a buffer beside the
+# root of the core tree and one halfway to the gate, taken from the net of a
+# trunk of buffers after which its flops arrive nearest to the core
+# registers' mean. No free sink is delayed for them, and the core tree
+# carries no gate's wire.
+proc tree_leaves {net} {
+    set found {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] || ![$pin isInputSignal]} {
+            continue
+        }
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master]} {
+            set below [tree_leaves [[output_pin $inst] getNet]]
+            if {[lindex $below 0] eq "leaf"} {
+                lappend found [output_pin $inst]
+            } else {
+                lappend found {*}$below
+            }
+        } elseif {[[$pin getMTerm] getSigType] eq "CLOCK"} {
+            return [list leaf]
+        }
+    }
+    return $found
+}
+
+proc gate_flops_mean {gate} {
+    set pins [tree_leaves [[$gate findITerm GCLK] getNet]]
+    if {[llength $pins] == 0 || [lindex $pins 0] eq "leaf"} {
+        set pins [list [$gate findITerm GCLK]]
+    }
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc feed_gate {index gate source} {
+    lassign [pin_place [$gate findITerm CLK]] gate_x gate_y
+    set half_x [expr {($::tree_x + $gate_x) / 2}]
+    set half_y [expr {($::tree_y + $gate_y) / 2}]
+    lassign $::env(CTS_LANE_BUFFERS) root_buffer half_buffer
+    set net [add_buffer $root_buffer clock_gate_${index}_root $source $::tree_x $::tree_y]
+    [$gate findITerm CLK] connect [add_buffer $half_buffer clock_gate_${index}_half $net $half_x $half_y]
+}
+
+proc unfeed_gate {index gate} {
+    [$gate findITerm CLK] connect $::core_root
+    foreach part {root half} {
+        odb::dbInst_destroy [$::block findInst clock_gate_${index}_$part]
+        odb::dbNet_destroy  [$::block findNet clock_gate_${index}_${part}_net]
+    }
+}
+
+# The feeds hang on a trunk of their own from the root, so that their loads
+# slow neither the hold-back stage nor the core tree: loaded onto the stage,
+# ten feeds moved the core registers' mean by 19 ps away from the lanes'.
+if {[llength $bank_gates] > 0} {
+    set sources {}
+    set net $core_root
+    for {set index 0} {$index < 6} {incr index} {
+        set net [add_buffer BUFx8_ASAP7_75t_R clock_gate_trunk_$index $net $tree_x $tree_y]
+        lappend sources $net
+    }
+    set choice {}
+    foreach source $sources {
+        set index 0
+        foreach gate $bank_gates {
+            feed_gate $index $gate $source
+            incr index
+        }
+        lassign [level_means] core_mean
+        set index 0
+        foreach gate $bank_gates {
+            set mean [gate_flops_mean $gate]
+            puts [format "feed from %s: %s flops %.1f ps, core registers %.1f ps" \
+                [$source getName] [$gate getName] $mean $core_mean]
+            set miss [expr {abs($mean - $core_mean)}]
+            if {![dict exists $choice $index] || $miss < [lindex [dict get $choice $index] 1]} {
+                dict set choice $index [list $source $miss]
+            }
+            incr index
+        }
+        # Every gate is measured before any feed is taken away.
+        set index 0
+        foreach gate $bank_gates {
+            unfeed_gate $index $gate
+            incr index
+        }
+    }
+    set index 0
+    foreach gate $bank_gates {
+        feed_gate $index $gate [lindex [dict get $choice $index] 0]
+        incr index
+    }
+    # The trunk ends at its last net that feeds a gate.
+    for {set index 5} {$index >= 0} {incr index -1} {
+        set net [$block findNet clock_gate_trunk_${index}_net]
+        if {[llength [$net getITerms]] > 1} {
+            break
+        }
+        odb::dbInst_destroy [$block findInst clock_gate_trunk_$index]
+        odb::dbNet_destroy $net
+    }
+    global_connect
+    detailed_placement
+    lassign [level_means] core_mean
+    set index 0
+    foreach gate $bank_gates {
+        puts [format "bank gate %s fed from %s: flops %.1f ps, core registers %.1f ps" [$gate getName] \
+            [[lindex [dict get $choice $index] 0] getName] [gate_flops_mean $gate] $core_mean]
+        incr index
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Port budgets with the tree
