@@ -243,11 +243,19 @@ the listing of the final lane gives every SRAM clock pin its own
 ``BUFx16f`` behind an ``ICGx2``, ``rclk`` and ``wclk`` apart. Finding 26:
 the sign-off electrical and clocks checks passed at both levels (lane clock
 slew 27.5 ps at most), and flat insertion and skew came to 490.3 ps and
-42.4 ps at SS.
+42.4 ps at SS. Run 021 repeated these checks on the layout with the bank
+gates, and all passed: the spare, tie, floorplan and scan checks, the SRAM
+clock listing, sign-off at both levels (clock slew at most 33.1 ps in the lane and 45.6 ps at the top), and
+flat insertion and skew of 514.5 ps and 66.7 ps at SS.
 
-Finding 23 concerns the register-bank gates, which this layout does not
-have. The locked benches, with ``reset_mid``, ``cfg_error``,
-``switch_resets`` and ``lane_reset``, passed on the release 1.4 RTL with
-the SRAM gates in the sign-off runs of both levels, and on the RTL with the
-bank gates in scratch runs, which are not a sign-off. The equivalence of
-the RTL with the bank gates against release 1.3's is given in run 019.
+Finding 23 is fixed in ``eco/release_1.4.patch``: every gated bank with a
+reset value (the parser's field table, the column map, the lane seeds, the
+packer's accumulator and hold banks) has its reset in its gate's enable. The
+locked benches, with ``reset_mid``, ``cfg_error``, ``switch_resets`` and
+``lane_reset`` and the reset tests, passed on that RTL in the sign-off runs
+of both levels (run 021). The equivalence proof of release 1.4's RTL against
+release 1.3's, register by register from any state with every gate as an
+enable, passed at both levels, and it fails when a gate's reset term is
+dropped. Of the reset-term mutants, the benches catch the accumulator's, the
+hold bank's, the parser table's and the column map's; the seeds' survives
+them and stands in ``tb/pending`` (run 021, section 2).

@@ -183,7 +183,8 @@ The 1.1 GHz grade of release 1.1 carries neither spares nor change request
 ------------------------
 
 Release 1.4 is the 1.3 GHz grade of release 1.3 laid out again with clock
-gates on the SRAM clock pins (specification, section 23), with release
+gates on the SRAM clock pins and on register banks (specification, section
+23), with release
 1.3's function, outlines, pins, macro places, PLL, layers and bumps.
 ``make release-1.4-handoff`` builds its views into ``build/handoff_1.4/``
 with the file names of section 1 and times them flat. Each view was compared
@@ -198,36 +199,46 @@ with release 1.3's hand-off, as the table gives.
                                                   signal pins
    ``cmp_lane.gds``              different        laid out again; lane sign-off DRC and LVS, top's on the merge
    ``cmp_lane_<corner>.lib``     different        laid out again; the top's sign-off and flat timing read them
-   ``cmp_lane.v``, SPEF          different        eight clock gates and their buffers, laid out again
+   ``cmp_lane.v``, SPEF          different        30 clock gates and the SRAM pins' buffers, laid out again
    ``cmp_lane_<mode>.sdc``       same budgets     only the reference register of the port budgets differs
    ``surabaya_cmp.gds``          different        laid out again; top sign-off DRC and LVS
-   ``surabaya_cmp.v``, SPEF      different        laid out again from the same top RTL
+   ``surabaya_cmp.v``, SPEF      different        10 bank gates and their clock feeds, laid out again
    ``surabaya_cmp_<mode>.sdc``   same budgets     only the reference register of the port budgets differs
    PLL views                     equal            byte for byte
    ``cmp_lane_spares.csv``       different        21 groups of 15 cells (315 spares)
    ``surabaya_cmp_spares.csv``   different        57 groups of 15 cells (855 spares)
    ============================  ===============  ===============================================================
 
-On the sign-off's workloads the lane draws 39.84 mW at 769 ps (release 1.3:
-62.79 mW). The saving is in the SRAM clock pins, 5.09 mW in place of
-27.95 mW, because a gated SRAM receives an edge only in a cycle in which it
-reads or writes. The figure rests on the SRAM views, which charge a clock
+On the sign-off's workloads the lane draws 35.62 mW at 769 ps (release 1.3:
+62.79 mW) and the block 153.49 mW (release 1.3: 264.98 mW), run 021. The SRAM
+clock pins draw 5.09 mW in place of 27.95 mW, because a gated SRAM receives
+an edge only in a cycle in which it reads or writes; the lane's flops draw
+2.74 mW in place of 5.85 mW and its clock tree 1.31 mW in place of 2.64 mW,
+and the top's flops 1.71 mW in place of 3.81 mW, most of it the merger's
+receive buffers. The figures rest on the SRAM views, which charge a clock
 pin's energy on every edge that reaches it. A compiled SRAM with its enable
 low may draw less than its view, so the saving on silicon may be smaller,
 and the fixed ``power.macro_mw`` figures of 3.55 and 4.73 mW are counted as
-before. The block's figure is in the README's targets table.
+before. The workloads are the sign-off's, at TT, without glitch power.
 
-The SRAM clock pins arrive about 30 ps later than in release 1.3 relative to
-the registers (413.8 to 520.0 ps at SS in flat timing), since each gate
-stands in front of its own ``BUFx16f``. The register insertion of 490.3 ps
-and skew of 42.4 ps at SS hold the block's limits of 595 and 100 ps.
+The SDC files differ from release 1.3's only in the register that each port
+budget names as its reference, which was checked with that name taken out of
+both. Each SRAM gate stands in front of its own ``BUFx16f``, and in the lane
+the tree builder balances the bank gates' flops with the rest; at the top
+each bank gate has a clock feed of its own from the root. Flat timing at SS
+gives the block's register insertion as 514.5 ps and its skew as 66.7 ps
+(limits 595 and 100 ps; release 1.3: 490.4 and 46.1 ps), of which the
+lane's own spread of 53.8 ps is the larger part. The worst enable path into
+a gate at SS has 109.5 ps of setup slack.
 
 Each spare group now holds four inverters and two NOR2 gates beside a
 buffer, NAND2, AOI21, OAI21, AO22, XOR2, a scan flop, a TIEHI and a TIELO
 (15 cells). The groups were placed fixed before global placement on release
 1.3's grid, and every logic cell lies within 20 um of a whole group (19.1 um
 at most in the lane, 17.1 um at the top). Ties, names and the way a later
-fix uses them are as in release 1.3.
+fix uses them are as in release 1.3, except that a gated bank's flop takes
+its clock from its gate: a fix that adds a flop to a gated bank puts it on
+that gate's net.
 
 2 Outline and Pins
 ==================

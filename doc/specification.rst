@@ -1857,14 +1857,13 @@ condition, so the gate removes only edges on which the register would hold.
 gated nets. The table of bank gates gives each gate's level, bank, flop count,
 enable and drive.
 
-The layout of release 1.4 signed off so far (run 019) carries the SRAM gates
-of section 23.2 only, and its lane meets the power goal with them. The bank
-gates below form the next revision of ``eco/release_1.4.patch``. They passed
-the locked benches, coverage and mutants at both levels in scratch runs, and
-they have not been laid out. The table gives them with the share of the 826
-edges of the lane workload that each let through.
+The table gives the bank gates of ``eco/release_1.4.patch``, 22 in a lane
+and 10 at the top, with the share of the 826 edges of the lane workload that
+each let through in a probe run of the RTL. Run 019 signed off a first layout
+with the SRAM gates alone; run 021 lays out and signs off the patch with the
+bank gates.
 
-.. table:: Register bank gates of the next revision
+.. table:: Register bank gates
 
    =====  ==========================================  =====  ========================================  ===================================  =====
    Level  Gate                                        Drive  Enable                                    Drives                               Duty
@@ -1972,8 +1971,19 @@ instead, and the SRAM pins stay on their gates. After the tree is built each
 SRAM gate is hung on the feed of the nearest leaf buffer that is free-running,
 not on a leaf behind a gate, and a ``BUFx16f`` drives the SRAM pin from the
 gate's output. The ``rclk`` and ``wclk`` gates of a context SRAM each get a
-buffer. Bank gates are ordinary sinks of the tree, and the
+buffer. In the lane, bank gates are ordinary sinks of the tree, and the
 tree builder balances the flops behind them.
+
+At the top the tree is built from listed roots, and a net behind a gate gets
+a tree only as a root of its own, which the builder does not balance against
+the core tree. A top bank gate's flops arrive 94 to 174 ps after its clock
+pin, more than the core tree takes below its first net, so a gate on the
+core tree would delay the free-running registers. Each top gate therefore
+gets a feed of its own, as a lane does: a buffer beside the root of the core
+tree and one halfway to the gate, taken from a trunk of ``BUFx8`` beside the
+root at the depth after which its flops arrive nearest to the core
+registers' mean. The trunk hangs on the root, so the gates' wires load
+neither the hold-back stage nor the core tree.
 
 A gate's clock is taken from high enough in the tree that no free-running
 sink is delayed to match the gated ones. An SRAM pin still sees the gate's
@@ -2093,7 +2103,9 @@ SRAM clock buffers of release 1.3, which draw 0.18 mW together, and the
 buffers behind the gates switch only when enabled. The top's own cells keep
 their 13.83 mW, so the top comes to about 4 x 40 + 13.8 = 174 mW against its
 limit of 195.0 mW. The bank gates and a smaller clock tree give further
-margin, which is not counted.
+margin, which is not counted. Sign-off measured 39.84 and 173.16 mW with the
+SRAM gates alone (run 019), and 35.62 and 153.49 mW with the bank gates too
+(run 021).
 
 The estimate rests on the SRAM views, which charge the clock-pin energy on
 every edge that reaches a pin and nothing on an edge that does not. A

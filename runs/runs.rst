@@ -9,7 +9,8 @@ Run Table
 Each row is one run that decided something, and the last column names its
 record in this folder. WNS is setup at SS, hold is the worst of SS and FF, and
 area is the synthesized or placed cell area without macros. A commit names
-the flow and RTL that the run used. Ideal means before the clock tree.
+the flow and RTL that the run used, and "release" the commit that carries
+run 021's record. Ideal means before the clock tree.
 
 ===============  =======  =====  ===========================  ================  ============  =============  ========  ======  ==============  ======
 Run              Commit   Level  Stage reached                WNS               TNS           Hold           Overflow  DRC     Area (um2)      Record
@@ -59,6 +60,12 @@ lp slack         5ddbde1  top    sign-off slack, FAIL         -2.9 ps           
 lp sign-off      80667b5  top    SIGNOFF PASS                 +4.4 ps           0             +14.1 ps       0         0       25,439 cells    019
 lp flat timing   80667b5  both   flat, PASS                   +5.2 ps           0             +14.3 ps       none      none    none            019
 DRC windows      165796f  top    DRC seeds 1607 and 7267      not timed         not timed     not timed      none      0       as run 016      020
+lp bank gates    0954cd4  lane   SIGNOFF PASS                 +34.9 ps          0             +14.6 ps       0         0       17,163 cells    021
+bank trial 1     0954cd4  top    timing ECO                   -51.1 ps          not recorded  +15.3 ps       0         none    not recorded    021
+bank trial 2     0954cd4  top    timing ECO                   -22.9 ps          not recorded  +15.1 ps       0         none    not recorded    021
+lp bank gates    release  top    SIGNOFF PASS                 +4.9 ps           0             +4.7 ps        0         0       27,481 cells    021
+lp flat timing   release  both   flat, PASS                   +7.7 ps           0             +6.0 ps        none      none    none            021
+release runs     release  all    --release, SIGNOFF PASS      see record        0             see record     0         0       as above        021
 ===============  =======  =====  ===========================  ================  ============  =============  ========  ======  ==============  ======
 
 The sign-off command's own figures of the last passing runs stand in
