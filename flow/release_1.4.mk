@@ -160,7 +160,16 @@ doc/images/surabaya_cmp_1300_lp.png: $(PICTURES)/surabaya_cmp_gates.png
 
 gate-pictures: doc/images/cmp_lane_1300_lp.png doc/images/surabaya_cmp_1300_lp.png
 
-.PHONY: check-sram-clocks-1.4 check-sram-clocks-1.4-selftest gate-pictures
+# Where each clock gate stands against the registers behind it (a report).
+gate-places: $(LANE)/reports/gate_places.txt $(TOP)/reports/gate_places.txt
+	cat $^
+
+$(LANE)/reports/gate_places.txt: $(LANE)/14_final.odb flow/lp/gate_places.tcl
+	$(call layout_stage,flow/lp/gate_places.tcl,$(LANE)/logs/gate_places.log)
+$(TOP)/reports/gate_places.txt: $(TOP)/14_final.odb flow/lp/gate_places.tcl
+	$(call layout_stage,flow/lp/gate_places.tcl,$(TOP)/logs/gate_places.log)
+
+.PHONY: check-sram-clocks-1.4 check-sram-clocks-1.4-selftest gate-pictures gate-places
 
 # ------------------------------------------------------------------------------
 # CI

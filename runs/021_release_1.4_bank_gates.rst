@@ -313,3 +313,20 @@ Each report holds ``release: true``. The release runs' DRC judged the same
 share of windows as an ordinary run (134 of 666 at a top, 36 of 108 at a
 lane). The release 1.4 lane's run passed with the ``tb/pending`` row of
 section 2 in place.
+
+8 Gate Places
+=============
+
+``make release-1.4-gate-places`` (``flow/lp/gate_places.tcl``, a report and
+not a check, added after the layouts were signed off) lists each clock gate
+of the final databases with the registers and SRAMs behind it, through the
+buffers of its own tree. In the lane each bank gate stands 0.7 to 8.8 um
+from the centroid of its flops (the farthest flop 6.9 to 36.7 um away). An
+SRAM gate is listed 25.6 to 36.0 um from its SRAM's centre, which is not its
+clock pin; the tree stage puts it two clearances (6 um) out from the pin.
+At the top the gates do not stand beside their flops: the merger's eight
+gates are 19.9 to 51.1 um from the centroid of their 260 flops, which spread
+up to 103.5 um from the gate, and the parser's table gate 29.0 um; the
+column map's is 4.8 um. Global placement put them between their enables,
+which come from the lanes' ports, and their flops. The top's tree stage
+does not move them, and this stays open.
