@@ -96,6 +96,14 @@ lane's insertion at SS as 254.0 ps, against the budget of 255 ps, and its
 skew over registers and SRAM pins as 53.8 ps (budget 40 ps; run 019's lane
 read 42.0 ps). Sign-off's port skew at SS is 12.5 ps (limit 38.5 ps).
 
+The lane's tree does not meet the plan's rule that no free-running sink is
+delayed to match the gated ones. As built, run 019's lane reached its
+registers by 197.0 to 200.5 ps and this one by 215.7 to 228.1 ps, so the
+builder delayed the free-running registers by about 20 ps to balance them
+with the flops behind the bank gates, whose clock pins it reaches 123.2 ps
+before its last register. The lane stays within its insertion budget, and
+this stays open.
+
 3.2 Top, three attempts
 -----------------------
 
