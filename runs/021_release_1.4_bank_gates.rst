@@ -314,13 +314,13 @@ unchanged by ``make release-1.3-release-1.3`` first).
    ``surabaya_cmp_1300_spare``   SIGNOFF PASS  33       +15.5 ps     +3.1 ps      264.98 mW
    ``surabaya_cmp_1300_metal``   SIGNOFF PASS  33       +15.5 ps     +3.1 ps      264.98 mW
    ``cmp_lane_1300_lp``          SIGNOFF PASS  30       +34.9 ps     +14.6 ps     35.62 mW
-   ``surabaya_cmp_1300_lp``      RELEASE_TOP
+   ``surabaya_cmp_1300_lp``      SIGNOFF PASS  33       +4.9 ps      +4.7 ps      153.49 mW
    ============================  ============  =======  ===========  ===========  ==========
 
 Each report holds ``release: true``. The release runs' DRC judged the same
 share of windows as an ordinary run (134 of 666 at a top, 36 of 108 at a
 lane). The release 1.4 lane's run passed with the ``tb/pending`` row of
-section 2 in place.
+section 2 in place, and so did the top's.
 
 8 Gate Places
 =============
