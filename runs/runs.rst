@@ -66,6 +66,7 @@ bank trial 2     0954cd4  top    timing ECO                   -22.9 ps          
 lp bank gates    release  top    SIGNOFF PASS                 +4.9 ps           0             +4.7 ps        0         0       27,481 cells    021
 lp flat timing   release  both   flat, PASS                   +7.7 ps           0             +6.0 ps        none      none    none            021
 release runs     release  all    --release, SIGNOFF PASS      see record        0             see record     0         0       as above        021
+make signoff     2930dae  all    stopped in release 1.4       as recorded       0             as recorded    0         0       as above        022
 ===============  =======  =====  ===========================  ================  ============  =============  ========  ======  ==============  ======
 
 The sign-off command's own figures of the last passing runs stand in
