@@ -1971,8 +1971,23 @@ instead, and the SRAM pins stay on their gates. After the tree is built each
 SRAM gate is hung on the feed of the nearest leaf buffer that is free-running,
 not on a leaf behind a gate, and a ``BUFx16f`` drives the SRAM pin from the
 gate's output. The ``rclk`` and ``wclk`` gates of a context SRAM each get a
-buffer. In the lane, bank gates are ordinary sinks of the tree, and the
-tree builder balances the flops behind them.
+buffer.
+
+In the lane, the tree builder balances a gate left on the tree by making the
+whole tree later: with the 22 bank gates as its sinks it delayed the
+free-running registers by about 48 ps at SS (run 023). A bank gate of up to
+257 flops with a tree of its own below it is two stages longer than the
+free registers' path, so no net of their tree lies high enough for it. The
+clock-tree stage therefore splits each bank gate into copies, each with the
+gate's enable and test enable and at most 32 of its flops, grouped by place
+and standing at their group's centre; the RTL keeps one gate a bank, and
+the lane's netlist holds 86 bank gates and copies. The tree builder builds
+the free registers' tree with the bank gates off the clock net, and the stage
+then gives the gates a tree of their own beside it, as deep as the
+registers': two ``BUFx12f`` on the clock port beside the registers' root
+buffer, group buffers, and the gates in the place of leaf buffers. No free
+register waits for a gate, and the gated flops arrive about 30 ps after the
+free ones at SS, because a gate is slower than a leaf buffer.
 
 At the top the tree is built from listed roots, and a net behind a gate gets
 a tree only as a root of its own, which the builder does not balance against
@@ -1983,7 +1998,9 @@ gets a feed of its own, as a lane does: a buffer beside the root of the core
 tree and one halfway to the gate, taken from a trunk of ``BUFx8`` beside the
 root at the depth after which its flops arrive nearest to the core
 registers' mean. The trunk hangs on the root, so the gates' wires load
-neither the hold-back stage nor the core tree.
+neither the hold-back stage nor the core tree. Before the trees are built
+each top bank gate moves to the centre of the flops it drives, so that it
+stands beside them.
 
 A gate's clock is taken from high enough in the tree that no free-running
 sink is delayed to match the gated ones. An SRAM pin still sees the gate's

@@ -29,18 +29,18 @@ cmp_lane_1300,timed_endpoints,26444
 cmp_lane_1300,wire_length_um,106732
 cmp_lane_1300_lp,bench_cycles,826
 cmp_lane_1300_lp,bench_lane_flush_edges,14
-cmp_lane_1300_lp,cell_area_um2,2719.3
+cmp_lane_1300_lp,cell_area_um2,2690.56
 cmp_lane_1300_lp,core_area_um2,10238.7
 cmp_lane_1300_lp,die_area_um2,10238.7
 cmp_lane_1300_lp,excepted_endpoints,0
 cmp_lane_1300_lp,exceptions,2
-cmp_lane_1300_lp,hold_slack_ns,0.014555
+cmp_lane_1300_lp,hold_slack_ns,0.013872
 cmp_lane_1300_lp,period_ns,0.769
-cmp_lane_1300_lp,power_mw,35.6222
-cmp_lane_1300_lp,setup_slack_ns,0.0349
+cmp_lane_1300_lp,power_mw,35.6189
+cmp_lane_1300_lp,setup_slack_ns,0.03059
 cmp_lane_1300_lp,synth_cells,13069
-cmp_lane_1300_lp,timed_endpoints,26564
-cmp_lane_1300_lp,wire_length_um,110727
+cmp_lane_1300_lp,timed_endpoints,26820
+cmp_lane_1300_lp,wire_length_um,109772
 cmp_lane_1300_spare,bench_cycles,826
 cmp_lane_1300_spare,bench_lane_flush_edges,14
 cmp_lane_1300_spare,cell_area_um2,2611.85
@@ -125,19 +125,19 @@ surabaya_cmp_1300_lp,bench_latency_lane2,23
 surabaya_cmp_1300_lp,bench_latency_lane3,53
 surabaya_cmp_1300_lp,bench_one_record_fields_per_kcycle,526
 surabaya_cmp_1300_lp,bench_one_record_steady_fields_per_kcycle,536
-surabaya_cmp_1300_lp,cell_area_um2,3754.83
+surabaya_cmp_1300_lp,cell_area_um2,3740.66
 surabaya_cmp_1300_lp,core_area_um2,64593.4
 surabaya_cmp_1300_lp,die_area_um2,64593.4
-surabaya_cmp_1300_lp,excepted_endpoints,168
+surabaya_cmp_1300_lp,excepted_endpoints,164
 surabaya_cmp_1300_lp,exceptions,25
-surabaya_cmp_1300_lp,hold_slack_ns,0.004662
+surabaya_cmp_1300_lp,hold_slack_ns,0.014187
 surabaya_cmp_1300_lp,max_delays_ns,3.307
 surabaya_cmp_1300_lp,period_ns,10
-surabaya_cmp_1300_lp,power_mw,153.495
-surabaya_cmp_1300_lp,setup_slack_ns,0.004944
-surabaya_cmp_1300_lp,synth_cells,17404
-surabaya_cmp_1300_lp,timed_endpoints,28067
-surabaya_cmp_1300_lp,wire_length_um,213228
+surabaya_cmp_1300_lp,power_mw,153.538
+surabaya_cmp_1300_lp,setup_slack_ns,0.007095
+surabaya_cmp_1300_lp,synth_cells,17148
+surabaya_cmp_1300_lp,timed_endpoints,28065
+surabaya_cmp_1300_lp,wire_length_um,215319
 surabaya_cmp_1300_metal,bench_cycles,9515
 surabaya_cmp_1300_metal,bench_data_end_ns,12866
 surabaya_cmp_1300_metal,bench_data_start_ns,9376

@@ -45,7 +45,13 @@ proc reroute_changes {round} {
         }
         dict set ::masters $name $master
     }
-    puts "closure $round: [dict size $changed] cells added or resized"
+    foreach name $::touched {
+        if {[$block findInst $name] ne "NULL"} {
+            dict set changed $name 1
+        }
+    }
+    set ::touched {}
+    puts "closure $round: [dict size $changed] cells added, resized or joined to a removed buffer's nets"
     if {![dict size $changed]} {
         return 0
     }
@@ -94,6 +100,119 @@ proc reroute_changes {round} {
     }
     extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
     return [dict size $changed]
+}
+
+# ------------------------------------------------------------------------------
+# Hold buffers that setup pays for
+# ------------------------------------------------------------------------------
+# Layout repairs the AXI inputs' hold 15 ps beyond their budget, and the hold
+# buffers that this put on a path stay there when setup repair later runs
+# short on it: it takes out no hold buffer. In run 023 the paths from
+# s_axis_tdata into the ingress kept five hold buffers each and 23 to 33 ps
+# of hold at FF here, and missed setup in sign-off by 3.1 ps. So on every
+# path from an input port with less than unhold_setup of setup, one hold
+# buffer comes out where the worst hold through it keeps unhold_guard beyond
+# the hold margin, which covers a buffer's delay at FF (11 to 16 ps) and its
+# wire; the 15 ps beyond the budget stay. Each round takes at most one buffer
+# a path, and the hold repair below puts back what hold misses.
+set unhold_setup  25.0
+set unhold_guard  15.0
+set unhold_rounds 3
+set ::touched {}
+
+proc hold_through {pin} {
+    with_output_to_variable text [list report_checks -path_delay min -through [get_pins $pin] \
+        -scene fast -digits 3 -format end]
+    if {[regexp {(-?[\d.]+)\s+\((MET|VIOLATED)\)} $text -> slack]} {
+        return $slack
+    }
+    return ""
+}
+
+proc remove_buffer {inst} {
+    set input  ""
+    set output ""
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+            set input $pin
+        } elseif {[$pin isOutputSignal]} {
+            set output $pin
+        }
+    }
+    set feed [$input getNet]
+    set net  [$output getNet]
+    if {$feed eq "NULL" || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {$pin ne $output} {
+            lappend loads $pin
+        }
+    }
+    foreach pin [$feed getITerms] {
+        if {$pin ne $input} {
+            lappend ::touched [[$pin getInst] getName]
+        }
+    }
+    $input disconnect
+    $output disconnect
+    foreach pin $loads {
+        lappend ::touched [[$pin getInst] getName]
+        $pin disconnect
+        $pin connect $feed
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    return 1
+}
+
+set block [ord::get_db_block]
+for {set round 1} {$round <= $unhold_rounds} {incr round} {
+    # Names first: the timer's paths do not outlive a removed cell.
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $unhold_setup -scene slow] {
+        set pins [[$path_end path] pins]
+        if {[string first / [get_full_name [lindex $pins end]]] >= 0} {
+            continue
+        }
+        set buffers {}
+        foreach pin $pins {
+            if {[regexp {^(hold[0-9]+)/Y$} [get_full_name $pin] -> buffer]} {
+                lappend buffers $buffer
+            }
+        }
+        if {[llength $buffers]} {
+            lappend candidates [list [get_full_name [$path_end pin]] $buffers]
+        }
+    }
+    set removed 0
+    foreach candidate $candidates {
+        lassign $candidate end buffers
+        foreach buffer $buffers {
+            set inst [$block findInst $buffer]
+            if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set hold [hold_through $buffer/Y]
+            if {$hold eq "" || $hold < $::env(CLOSURE_HOLD_MARGIN) + $unhold_guard} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {[remove_buffer $inst]} {
+                puts $changes [format "unhold $round removed %s %s on the way to %s, hold through it %.1f ps" \
+                    $buffer $master $end $hold]
+                dict unset ::masters $buffer
+                incr removed
+                break
+            }
+        }
+    }
+    puts "closure unhold round $round: [llength $candidates] paths from input ports with hold buffers under $unhold_setup ps, $removed hold buffers taken out"
+    if {!$removed} {
+        break
+    }
 }
 
 # Setup is repaired against CLOSURE_SETUP_MARGIN, since the extraction here

@@ -50,6 +50,115 @@ foreach inst [$block getInsts] {
 puts "memory gates off the tree: [dict size $hung]"
 
 # ------------------------------------------------------------------------------
+# Bank gates split and off the tree
+# ------------------------------------------------------------------------------
+# The plan's rule: a gate's clock is taken from high enough in the tree that
+# no free-running register is delayed to match the flops behind it. Left on
+# the register tree, the 22 bank gates of up to 257 flops each got trees of
+# their own below them, and the tree builder balanced these with the free
+# registers by making the whole tree later: the free registers' mean arrival
+# at SS went from 150 ps, with the tree built for them alone, to 198 ps
+# (run 023, section 2). No net of the free registers' tree, the root
+# buffer's output included, lies high enough for a whole gate and its own
+# tree, which are two stages more than the free registers' path.
+#
+# So each bank gate is split into copies of itself that each drive a leaf's
+# worth of its flops, at most bank_gate_fanout of them, grouped by place; a
+# copy takes the gate's enable and test enable and stands at its group's
+# centre. The gates leave the clock net while the tree builder builds the
+# free registers' tree, and get a tree of their own afterwards.
+set bank_gate_fanout 32
+
+proc pin_place {pin} {
+    lassign [$pin getAvgXY] found x y
+    if {!$found} {
+        set box [[$pin getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+proc group_place {pins} {
+    set sx 0.0
+    set sy 0.0
+    foreach pin $pins {
+        lassign [pin_place $pin] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    list [expr {round($sx / [llength $pins])}] [expr {round($sy / [llength $pins])}]
+}
+
+# Splits pins into count groups of near-equal size by halving along the
+# longer side of their box.
+proc split_pins {pins count} {
+    if {$count <= 1} {
+        return [list $pins]
+    }
+    set xs [lmap pin $pins {lindex [pin_place $pin] 0}]
+    set ys [lmap pin $pins {lindex [pin_place $pin] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed [lsort -real -index 0 [lmap pin $pins {list [lindex [pin_place $pin] $axis] $pin}]]
+    set first [expr {$count / 2}]
+    set cut [expr {round([llength $pins] * double($first) / $count)}]
+    set low  [lmap item [lrange $keyed 0 [expr {$cut - 1}]] {lindex $item 1}]
+    set high [lmap item [lrange $keyed $cut end] {lindex $item 1}]
+    concat [split_pins $low $first] [split_pins $high [expr {$count - $first}]]
+}
+
+set bank_gates {}
+set copies 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $hung [$inst getName]]} {
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] eq "NULL"} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set flops {}
+    foreach pin [$gated getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        if {[[$pin getMTerm] getSigType] ne "CLOCK" && ![string match *DF* [[[$pin getInst] getMaster] getName]]} {
+            error "the bank gate [$inst getName] drives [[$pin getInst] getName], not a flop"
+        }
+        lappend flops $pin
+    }
+    set count [expr {([llength $flops] + $bank_gate_fanout - 1) / $bank_gate_fanout}]
+    set groups [split_pins $flops $count]
+    $clock disconnect
+    $inst setLocation {*}[group_place [lindex $groups 0]]
+    lappend bank_gates $inst
+    foreach group [lrange $groups 1 end] {
+        set copy [odb::dbInst_create $block [$inst getMaster] "clock_bank_gate_$copies"]
+        set net  [odb::dbNet_create $block "clock_bank_gate_${copies}_net"]
+        $net setSigType CLOCK
+        foreach pin [$inst getITerms] {
+            set name [[$pin getMTerm] getName]
+            if {[$pin isInputSignal] && $name ne "CLK" && [$pin getNet] ne "NULL"} {
+                [$copy findITerm $name] connect [$pin getNet]
+            }
+        }
+        foreach pin $group {
+            $pin disconnect
+            $pin connect $net
+        }
+        [$copy findITerm GCLK] connect $net
+        $copy setLocation {*}[group_place $group]
+        $copy setPlacementStatus PLACED
+        lappend bank_gates $copy
+        incr copies
+    }
+    puts [format "bank gate %s: %d flops in %d groups" [$inst getName] [llength $flops] $count]
+}
+puts "bank gates off the tree: [llength $bank_gates], $copies of them copies"
+
+# ------------------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------------------
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) \
@@ -79,16 +188,6 @@ proc register_clock_pins {} {
         }
     }
     return $found
-}
-
-proc pin_place {pin} {
-    lassign [$pin getAvgXY] found x y
-    if {!$found} {
-        set box [[$pin getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list $x $y]
 }
 
 proc driver_of {net} {
@@ -200,15 +299,112 @@ dict for {name entry} $hung {
         [$macro_buffer getName]]
     incr macro_count
 }
+
+# ------------------------------------------------------------------------------
+# Bank gates on a tree of their own
+# ------------------------------------------------------------------------------
+# The gates and copies get a tree of their own beside the registers', as
+# deep as theirs: root buffers on the clock port beside the registers' root
+# buffer, each driving up to gate_root_fanout group buffers, each of which
+# drives up to gate_group_fanout gates around it, so that a gate stands where
+# a leaf buffer stands in the registers' tree. Neither tree waits for the
+# other. A gate is slower than a leaf buffer, so the gated flops come about
+# 30 ps after the free registers (run 023, section 2). Two root buffers of
+# BUFx12f load the port no more than the registers' tree can take unchanged:
+# three BUFx24 there made the free registers 6 ps later.
+set gate_group_fanout 8
+set gate_root_fanout  6
+set gate_root_buffer  BUFx12f_ASAP7_75t_R
+set gate_group_buffer [lindex $::env(CTS_BUFFERS) 1]
+set port_net [[$block findBTerm clk] getNet]
+foreach pin [$port_net getITerms] {
+    if {[$pin isInputSignal]} {
+        lassign [pin_place $pin] root_x root_y
+    }
+}
+
+proc add_clock_buffer {master name input x y} {
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} {
+            $pin connect $input
+        } elseif {[$pin isOutputSignal]} {
+            $pin connect $output
+        }
+    }
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+set clock_pins [lmap gate $bank_gates {$gate findITerm CLK}]
+set groups [split_pins $clock_pins [expr {([llength $clock_pins] + $gate_group_fanout - 1) / $gate_group_fanout}]]
+set group_places [lmap group $groups {group_place $group}]
+# The groups are shared among the roots by the place of each group's first
+# gate.
+set firsts [lmap group $groups {lindex $group 0}]
+set root_count [expr {([llength $groups] + $gate_root_fanout - 1) / $gate_root_fanout}]
+set root_sets [split_pins $firsts $root_count]
+set index 0
+set group_index 0
+foreach root_set $root_sets {
+    set root_net [add_clock_buffer $gate_root_buffer clock_gate_root_$index $port_net $root_x $root_y]
+    foreach first $root_set {
+        set at [lsearch -exact $firsts $first]
+        lassign [lindex $group_places $at] gx gy
+        set group_net [add_clock_buffer $gate_group_buffer clock_gate_group_$group_index $root_net $gx $gy]
+        foreach pin [lindex $groups $at] {
+            $pin connect $group_net
+        }
+        incr group_index
+    }
+    incr index
+}
+puts "bank gates on a tree of their own: $index roots, $group_index groups"
 global_connect
 detailed_placement
+
+# Arrivals of the gated flops against the free registers', early at the
+# slow corner, for the log and the run record.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_arrival {pin} {
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    with_output_to_variable text [list report_arrival -scene slow -digits 2 $name]
+    if {[regexp {\(core_clk \^\) r ([-\d.]+):} $text -> early]} {
+        return $early
+    }
+    error "no arrival of core_clk at $name"
+}
+
+proc arrival_range {pins} {
+    set times [lmap pin $pins {clock_arrival $pin}]
+    list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+        [tcl::mathfunc::max {*}$times]
+}
+
+set free_pins {}
+set gated_pins {}
+foreach pin [register_clock_pins] {
+    if {[free_running [$pin getNet]]} {
+        lappend free_pins $pin
+    } else {
+        lappend gated_pins $pin
+    }
+}
+puts [format "free registers: %d, arrival mean %.1f ps, %.1f to %.1f ps" [llength $free_pins] {*}[arrival_range $free_pins]]
+puts [format "gated flops:    %d, arrival mean %.1f ps, %.1f to %.1f ps" [llength $gated_pins] {*}[arrival_range $gated_pins]]
 
 # ------------------------------------------------------------------------------
 # Port budgets with the tree
 # ------------------------------------------------------------------------------
 # The constraints are read again with the tree in place, so that the port
 # delays count from the registers' mean clock arrival.
-set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

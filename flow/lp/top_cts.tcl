@@ -66,6 +66,36 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Each bank gate moves to the centre of its flops before its tree is built,
+# so that it stands beside them: synthesis and placement left the merger's
+# gates 19.9 to 51.1 um from their flops' centre (run 021). Its enable, with
+# over 100 ps of slack at the gate in run 021, takes the longer wire.
+foreach gate $bank_gates {
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        lassign [pin_place $pin] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr count
+    }
+    set box [$gate getBBox]
+    set x [expr {round($sx / $count - [$box dx] / 2.0)}]
+    set y [expr {round($sy / $count - [$box dy] / 2.0)}]
+    lassign [$gate getLocation] old_x old_y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "bank gate %s moved %.1f um to the centre of its %d flops" [$gate getName] \
+        [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}] $count]
+}
+if {[llength $bank_gates] > 0} {
+    detailed_placement
+}
+
 # The switch's gates are the kit's weakest AO22, which would drive the tree's
 # root and the clock gates with slow edges.
 set stronger [[ord::get_db] findMaster AO22x2_ASAP7_75t_R]
