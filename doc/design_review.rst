@@ -246,7 +246,15 @@ slew 27.5 ps at most), and flat insertion and skew came to 490.3 ps and
 42.4 ps at SS. Run 021 repeated these checks on the layout with the bank
 gates, and all passed: the spare, tie, floorplan and scan checks, the SRAM
 clock listing, sign-off at both levels (clock slew at most 33.1 ps in the lane and 45.6 ps at the top), and
-flat insertion and skew of 514.5 ps and 66.7 ps at SS.
+flat insertion and skew of 514.5 ps and 66.7 ps at SS. Run 023 rebuilt the
+lane's tree so that no free-running register is delayed to match a gate: the
+bank gates are split into copies beside their flops with a tree of their own,
+and the free registers arrive at 150.6 ps at SS in place of 198 ps. The same
+checks passed again, sign-off included, with flat insertion and skew of
+492.2 ps and 86.9 ps at SS; the gated flops now arrive about 30 ps after the
+free ones, which the skew shows. A copy drives its flops itself, and the
+lane's clock slew at a register pin rose to 54.3 ps at TT (limit 60 ps,
+top 44.7 ps), at a flop behind a copy.
 
 Finding 23 is fixed in ``eco/release_1.4.patch``: every gated bank with a
 reset value (the parser's field table, the column map, the lane seeds, the

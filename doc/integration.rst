@@ -199,10 +199,12 @@ with release 1.3's hand-off, as the table gives.
                                                   signal pins
    ``cmp_lane.gds``              different        laid out again; lane sign-off DRC and LVS, top's on the merge
    ``cmp_lane_<corner>.lib``     different        laid out again; the top's sign-off and flat timing read them
-   ``cmp_lane.v``, SPEF          different        30 clock gates and the SRAM pins' buffers, laid out again
+   ``cmp_lane.v``, SPEF          different        8 SRAM gates with their buffers, 22 bank gates split into 86
+                                                  gates and copies with their own tree, laid out again
    ``cmp_lane_<mode>.sdc``       same budgets     only the reference register of the port budgets differs
    ``surabaya_cmp.gds``          different        laid out again; top sign-off DRC and LVS
-   ``surabaya_cmp.v``, SPEF      different        10 bank gates and their clock feeds, laid out again
+   ``surabaya_cmp.v``, SPEF      different        10 bank gates beside their flops and their clock feeds, laid
+                                                  out again
    ``surabaya_cmp_<mode>.sdc``   same budgets     only the reference register of the port budgets differs
    PLL views                     equal            byte for byte
    ``cmp_lane_spares.csv``       different        21 groups of 15 cells (315 spares)
@@ -210,11 +212,11 @@ with release 1.3's hand-off, as the table gives.
    ============================  ===============  ===============================================================
 
 On the sign-off's workloads the lane draws 35.62 mW at 769 ps (release 1.3:
-62.79 mW) and the block 153.49 mW (release 1.3: 264.98 mW), run 021. The SRAM
+62.79 mW) and the block 153.54 mW (release 1.3: 264.98 mW), run 023. The SRAM
 clock pins draw 5.09 mW in place of 27.95 mW, because a gated SRAM receives
 an edge only in a cycle in which it reads or writes; the lane's flops draw
-2.74 mW in place of 5.85 mW and its clock tree 1.31 mW in place of 2.64 mW,
-and the top's flops 1.71 mW in place of 3.81 mW, most of it the merger's
+2.74 mW in place of 5.85 mW and its clock tree 1.42 mW in place of 2.64 mW,
+and the top's flops 1.70 mW in place of 3.81 mW, most of it the merger's
 receive buffers. The figures rest on the SRAM views, which charge a clock
 pin's energy on every edge that reaches it. A compiled SRAM with its enable
 low may draw less than its view, so the saving on silicon may be smaller,
@@ -223,13 +225,17 @@ before. The workloads are the sign-off's, at TT, without glitch power.
 
 The SDC files differ from release 1.3's only in the register that each port
 budget names as its reference, which was checked with that name taken out of
-both. Each SRAM gate stands in front of its own ``BUFx16f``, and in the lane
-the tree builder balances the bank gates' flops with the rest; at the top
-each bank gate has a clock feed of its own from the root. Flat timing at SS
-gives the block's register insertion as 514.5 ps and its skew as 66.7 ps
-(limits 595 and 100 ps; release 1.3: 490.4 and 46.1 ps), of which the
-lane's own spread of 53.8 ps is the larger part. The worst enable path into
-a gate at SS has 109.5 ps of setup slack.
+both. Each SRAM gate stands in front of its own ``BUFx16f``. In the lane
+each bank gate is split into copies of at most 32 flops that stand beside
+them, and the gates have a tree of their own from the lane's ``clk`` pin
+beside the registers' tree, so that no free-running register waits for a
+gate; the gated flops arrive about 30 ps after the free ones. At the top
+each bank gate stands at the centre of its flops and has a clock feed of its
+own from the root. Flat timing at SS gives the block's register insertion as
+492.2 ps and its skew as 86.9 ps (limits 595 and 100 ps; release 1.3: 490.4
+and 46.1 ps), of which the lane's own spread of 62.4 ps is the larger part.
+The worst enable path into a gate at SS has 171.9 ps of setup slack (run
+023).
 
 Each spare group now holds four inverters and two NOR2 gates beside a
 buffer, NAND2, AOI21, OAI21, AO22, XOR2, a scan flop, a TIEHI and a TIELO
@@ -238,7 +244,7 @@ buffer, NAND2, AOI21, OAI21, AO22, XOR2, a scan flop, a TIEHI and a TIELO
 at most in the lane, 17.1 um at the top). Ties, names and the way a later
 fix uses them are as in release 1.3, except that a gated bank's flop takes
 its clock from its gate: a fix that adds a flop to a gated bank puts it on
-that gate's net.
+the net of the gate or copy nearest to it.
 
 2 Outline and Pins
 ==================

@@ -2121,8 +2121,9 @@ buffers behind the gates switch only when enabled. The top's own cells keep
 their 13.83 mW, so the top comes to about 4 x 40 + 13.8 = 174 mW against its
 limit of 195.0 mW. The bank gates and a smaller clock tree give further
 margin, which is not counted. Sign-off measured 39.84 and 173.16 mW with the
-SRAM gates alone (run 019), and 35.62 and 153.49 mW with the bank gates too
-(run 021).
+SRAM gates alone (run 019), 35.62 and 153.49 mW with the bank gates too
+(run 021), and 35.62 and 153.54 mW with the gates' own tree in the lane
+(run 023).
 
 The estimate rests on the SRAM views, which charge the clock-pin energy on
 every edge that reaches a pin and nothing on an edge that does not. A

@@ -10,7 +10,9 @@ Each row is one run that decided something, and the last column names its
 record in this folder. WNS is setup at SS, hold is the worst of SS and FF, and
 area is the synthesized or placed cell area without macros. A commit names
 the flow and RTL that the run used, and "release" the commit that carries
-run 021's record. Ideal means before the clock tree.
+run 021's record; "pre-ECO" is commit 6ed4800's flow without the ECO stage's
+removal of hold buffers, and "scratch" a trial of stage variants that the
+project does not keep. Ideal means before the clock tree.
 
 ===============  =======  =====  ===========================  ================  ============  =============  ========  ======  ==============  ======
 Run              Commit   Level  Stage reached                WNS               TNS           Hold           Overflow  DRC     Area (um2)      Record
@@ -67,6 +69,11 @@ lp bank gates    release  top    SIGNOFF PASS                 +4.9 ps           
 lp flat timing   release  both   flat, PASS                   +7.7 ps           0             +6.0 ps        none      none    none            021
 release runs     release  all    --release, SIGNOFF PASS      see record        0             see record     0         0       as above        021
 make signoff     2930dae  all    stopped in release 1.4       as recorded       0             as recorded    0         0       as above        022
+lane trees       scratch  lane   clock tree, 9 trials         see record        not recorded  not timed      none      none    none            023
+gate trees       6ed4800  lane   SIGNOFF PASS                 +30.6 ps          0             +13.9 ps       0         0       16,784 cells    023
+gate places      pre-ECO  top    sign-off, FAIL (slack)       -3.1 ps           -7.0 ps       +14.2 ps       0         0       26,922 cells    023
+gate places      6ed4800  top    SIGNOFF PASS                 +7.1 ps           0             +14.2 ps       0         0       26,870 cells    023
+lp flat timing   6ed4800  both   flat, PASS                   +12.0 ps          0             +13.8 ps       none      none    none            023
 ===============  =======  =====  ===========================  ================  ============  =============  ========  ======  ==============  ======
 
 The sign-off command's own figures of the last passing runs stand in
