@@ -15,10 +15,20 @@ top's timing ECO (``flow/lp/closure.tcl``), lays both levels out again, and
 signs them off. RTL, patches, constraints and every other stage are those of
 run 021. The flow is that of commit 6ed4800.
 
-1 Lane Clock Tree
+1 Changes
+=========
+
+* ``flow/lp/cts.tcl``: the lane's bank gates are split into copies beside
+  their flops and get a tree of their own beside the registers' (section 2).
+* ``flow/lp/top_cts.tcl``: each top bank gate moves to the centre of its
+  flops before the trees are built (section 3).
+* ``flow/lp/closure.tcl``: the top's timing ECO takes hold buffers off
+  input-port paths that lack setup where hold has room (section 4).
+
+2 Lane Clock Tree
 =================
 
-1.1 Cause
+2.1 Cause
 ---------
 
 Trials on run 021's placed lane database (``9_detail_place``), each a
@@ -42,7 +52,7 @@ with the gated flops. A bank gate of run 021 drives 32 to 257 flops through
 a tree of its own with one or two levels of buffers; the gate and that tree
 take two stages more than the free registers' path below the root buffer.
 
-1.2 Attempts
+2.2 Attempts
 ------------
 
 .. table:: Lane clock-tree trials (early arrival at SS, ps)
@@ -94,7 +104,7 @@ feed, or feeds from nets further down the tree, came later still.
    kept 150.6 ps, the same as with the gates off the port. Kept: copies of
    at most 32 flops, 8 gates to a group buffer, two roots.
 
-1.3 Result
+2.3 Result
 ----------
 
 The stage now splits each bank gate into copies that drive at most 32 of its
@@ -129,7 +139,7 @@ of 40 ps. ``make release-1.4-gate-places`` gives each of the 86 gates within
 gates within 8.8 um, farthest 36.7 um). The lane's LEF is byte-equal to run
 021's and to release 1.3's.
 
-2 Top Gate Places
+3 Top Gate Places
 =================
 
 The top's clock-tree stage now moves each bank gate to the centre of the
@@ -148,7 +158,7 @@ gated flops arrive 416.8 to 441.4 ps against the core registers' 420.7 ps.
 Flow figures: tree -69.4 ps (``u_lane3/clk`` to a scan output, before
 repair), global route +10.1 ps, timing ECO +14.0 ps with hold +14.7 ps.
 
-3 Top Timing ECO
+4 Top Timing ECO
 ================
 
 The first sign-off of the top (``--record``) failed on slack alone: setup
@@ -172,7 +182,7 @@ so the flow read the path 17 ps better. The flow's extraction gave it
   then read setup +22.7 ps and hold +12.1 ps (the AXI inputs, against the
   15 ps beyond the budget).
 
-4 Sign-off
+5 Sign-off
 ==========
 
 ``signoff run signoff/cmp_lane_1300_lp.toml --record`` gave SIGNOFF PASS (29
@@ -183,7 +193,7 @@ IR 0.172% (VDD) and 0.166% (VSS), 35.62 mW against the goal of 45.0 mW,
 lines 100% and branches 98.9% covered, mutants 93.3% and 100%.
 
 ``signoff run signoff/surabaya_cmp_1300_lp.toml --record``, after the ECO of
-section 3, gave SIGNOFF PASS (32 checks), with the levels check on the lane
+section 4, gave SIGNOFF PASS (32 checks), with the levels check on the lane
 report above: setup +7.1 ps (func SS, ``s_axis_tdata[122]`` to
 ``u_ingress.beat_data[122]``), hold +14.2 ps (FF, in every mode,
 ``u_clock_control.u_ref_enable_sync.u_first`` to ``u_second``; bring-up at
@@ -217,12 +227,12 @@ The gates' own tree and the 64 copies in each lane draw 0.11 mW more in its
 clock tree, and the lane's total stays at 35.62 mW. Release 1.3's figures
 are in run 021.
 
-5 Flat Timing and Own Checks
+6 Flat Timing and Own Checks
 ============================
 
 ``make release-1.4-flat-checks`` on the hand-off files of the signed-off
 layouts: FLAT PASS in func, bring-up and shift at SS and FF. Func setup
-+12.0 ps at SS (run 021: +7.7 ps; before the ECO of section 3, +3.4 ps),
++12.0 ps at SS (run 021: +7.7 ps; before the ECO of section 4, +3.4 ps),
 worst hold +13.8 ps at FF (run 021: +6.0 ps), bring-up setup +562.4 ps,
 shift +781.7 ps; insertion 492.2 ps at SS (run 021: 514.5 ps, limit 595 ps);
 skew 86.9 ps at SS and 61.3 ps at FF (run 021: 66.7 and 39.0 ps, limit
@@ -244,14 +254,14 @@ its bad input. The equivalence proofs of release 1.4's RTL stood from run
 021, since neither RTL nor synthesis changed; their self-test ran again and
 failed as it should.
 
-6 Release Runs
+7 Release Runs
 ==============
 
 ``signoff run signoff/cmp_lane_1300_lp.toml --release --out
 build/release_runs/cmp_lane_1300_lp`` gave SIGNOFF PASS (30 checks). The
 top's release run had not ended when this record was written.
 
-7 Open
+8 Open
 ======
 
 * The lane's gated flops arrive about 30 ps after its free-running
