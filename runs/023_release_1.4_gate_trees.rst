@@ -258,8 +258,15 @@ failed as it should.
 ==============
 
 ``signoff run signoff/cmp_lane_1300_lp.toml --release --out
-build/release_runs/cmp_lane_1300_lp`` gave SIGNOFF PASS (30 checks). The
-top's release run had not ended when this record was written.
+build/release_runs/cmp_lane_1300_lp`` gave SIGNOFF PASS (30 checks), and
+``signoff run signoff/surabaya_cmp_1300_lp.toml --release --out
+build/release_runs/surabaya_cmp_1300_lp``, run after the top's recording
+run, SIGNOFF PASS (33 checks), both on the layouts of section 5. Release
+1.3's three configurations are unchanged since their release runs of run
+021, section 7.
+
+``.ci/run`` passed from a clean clone of commit 6ed4800 with an empty
+``HOME`` in 2,633 s, measured while other runs shared the machine.
 
 8 Open
 ======

@@ -74,6 +74,8 @@ gate trees       6ed4800  lane   SIGNOFF PASS                 +30.6 ps          
 gate places      pre-ECO  top    sign-off, FAIL (slack)       -3.1 ps           -7.0 ps       +14.2 ps       0         0       26,922 cells    023
 gate places      6ed4800  top    SIGNOFF PASS                 +7.1 ps           0             +14.2 ps       0         0       26,870 cells    023
 lp flat timing   6ed4800  both   flat, PASS                   +12.0 ps          0             +13.8 ps       none      none    none            023
+release runs     6ed4800  both   --release, SIGNOFF PASS      see record        0             see record     0         0       as above        023
+make signoff     8742be4  all    stopped in release 1.4       as recorded       0             as recorded    0         0       as run 022      024
 ===============  =======  =====  ===========================  ================  ============  =============  ========  ======  ==============  ======
 
 The sign-off command's own figures of the last passing runs stand in
