@@ -24,6 +24,8 @@ run 021. The flow is that of commit 6ed4800.
   flops before the trees are built (section 3).
 * ``flow/lp/closure.tcl``: the top's timing ECO takes hold buffers off
   input-port paths that lack setup where hold has room (section 4).
+* ``scripts/place_power.tcl``, a report: skips and counts a workload pin
+  that the placed netlist lacks (section 5).
 
 2 Lane Clock Tree
 =================
@@ -182,7 +184,41 @@ so the flow read the path 17 ps better. The flow's extraction gave it
   then read setup +22.7 ps and hold +12.1 ps (the AXI inputs, against the
   15 ps beyond the budget).
 
-5 Sign-off
+5 Placement and Placed Power
+============================
+
+The lane's placement is run 021's, since the change starts at the clock-tree
+stage: setup +21.2 ps at SS and hold +0.1 ps at FF after detailed placement,
+with ideal clocks. The top was placed again on the new lane views: setup
+-9.7 ps and hold +11.2 ps, its port budgets not yet counted from the tree's
+mean arrival. The revision went on to routing in one make run each, as in
+run 021, and was not stopped at placement first.
+
+After the fact, ``scripts/place_power.tcl`` estimated the placed lane's power
+at TT (``POWER_STAGE=9_detail_place``, ``FLOW_CORNERS=typical``), with the
+activity of this run's lane sign-off workload taken pin by pin by name
+(``POWER_ACTIVITY`` naming that run's ``activity/activity.tcl``; every pin of
+it was found). The script now skips and counts a workload pin that the
+placed netlist lacks. No placed estimate was made for the top.
+
+.. table:: Placed lane power at TT, bank gates, no tree (mW)
+
+   ==============  =========
+   Group           Estimate
+   ==============  =========
+   sequential      2.84
+   combinational   1.67
+   clock gates     0.15
+   SRAM views      5.88
+   total           10.54
+   ==============  =========
+
+With the fixed SRAM figures (23.66 mW) and the sign-off's 1.42 mW of tree,
+the estimate comes to about 35.6 mW, as the lane's sign-off measured. It
+rests on the same workload as the sign-off, so it confirms the placed
+netlist's share and is no independent prediction.
+
+6 Sign-off
 ==========
 
 ``signoff run signoff/cmp_lane_1300_lp.toml --record`` gave SIGNOFF PASS (29
@@ -227,7 +263,7 @@ The gates' own tree and the 64 copies in each lane draw 0.11 mW more in its
 clock tree, and the lane's total stays at 35.62 mW. Release 1.3's figures
 are in run 021.
 
-6 Flat Timing and Own Checks
+7 Flat Timing and Own Checks
 ============================
 
 ``make release-1.4-flat-checks`` on the hand-off files of the signed-off
@@ -254,21 +290,21 @@ its bad input. The equivalence proofs of release 1.4's RTL stood from run
 021, since neither RTL nor synthesis changed; their self-test ran again and
 failed as it should.
 
-7 Release Runs
+8 Release Runs
 ==============
 
 ``signoff run signoff/cmp_lane_1300_lp.toml --release --out
 build/release_runs/cmp_lane_1300_lp`` gave SIGNOFF PASS (30 checks), and
 ``signoff run signoff/surabaya_cmp_1300_lp.toml --release --out
 build/release_runs/surabaya_cmp_1300_lp``, run after the top's recording
-run, SIGNOFF PASS (33 checks), both on the layouts of section 5. Release
+run, SIGNOFF PASS (33 checks), both on the layouts of section 6. Release
 1.3's three configurations are unchanged since their release runs of run
 021, section 7.
 
 ``.ci/run`` passed from a clean clone of commit 6ed4800 with an empty
 ``HOME`` in 2,633 s, measured while other runs shared the machine.
 
-8 Open
+9 Open
 ======
 
 * The lane's gated flops arrive about 30 ps after its free-running

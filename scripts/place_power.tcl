@@ -14,9 +14,16 @@ estimate_parasitics -placement
 # their enable is high, given as POWER_SRAM_DUTY {pin share ...}.
 # The workload's file sets rates in transitions a second. Here they go in as
 # transitions a clock period of 769 ps.
+# Pins that the placed netlist does not have yet, such as those of cells that
+# the clock-tree stage adds, are counted and left out.
 set period 0.769e-9
+set absent 0
 namespace eval ::so {}
 proc sta::set_power_pin_activity {pin rate duty} {
+    if {[llength [get_pins -quiet $pin]] == 0} {
+        incr ::absent
+        return
+    }
     set_power_activity -pins $pin -activity [expr {$rate * $::period}] -duty $duty
 }
 proc sta::set_power_input_port_activity {port rate duty} {
@@ -35,4 +42,5 @@ if {[info exists ::env(POWER_SRAM_DUTY)]} {
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
+puts "activity: $absent pins of the workload are not in this netlist"
 report_power -digits 5
