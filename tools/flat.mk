@@ -35,3 +35,11 @@ handoff_sdc       = HANDOFF_LEVEL=$(strip $(1)) HANDOFF_DB=$(strip $(2)) HANDOFF
 handoff_sdc_check = ( cd $(strip $(1)) && CHECK_LEVEL=$(strip $(2)) CHECK_SDC=$(strip $(3)) \
                     $(LAYOUT_TOOL) -exit -no_splash -threads $(FLAT_THREADS) $(abspath scripts/check_handoff_sdc.tcl) \
                     > $(4) 2>&1 ); status=$$?; grep -E '^(PASS|FAIL) ' $(4); test $$status -eq 0
+
+# Clocks through the clock gates in one mode, on the hand-off netlists
+# $(call gate_clock_session,MODE,CORNER,SDC,LANE_NETLIST,TOP_NETLIST,MACRO_LIBS,LOG)
+gate_clock_session = PROBE_MODE=$(strip $(1)) PROBE_CORNER=$(strip $(2)) PROBE_SDC=$(strip $(3)) \
+                    PROBE_LANE_NETLIST=$(strip $(4)) PROBE_TOP_NETLIST=$(strip $(5)) PROBE_MACRO_LIBS="$(strip $(6))" \
+                    $(LAYOUT_TOOL) -exit -no_splash -threads 1 scripts/gate_clocks.tcl > $(7) 2>&1; \
+                    status=$$?; grep -E '^(PROBE|FAIL) ' $(7); \
+                    test $$status -eq 0 || (grep -E 'ERROR' $(7) | head -n 5; false)
