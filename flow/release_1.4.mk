@@ -171,6 +171,34 @@ $(TOP)/reports/gate_places.txt: $(TOP)/14_final.odb flow/lp/gate_places.tcl
 
 .PHONY: check-sram-clocks-1.4 check-sram-clocks-1.4-selftest gate-pictures gate-places
 
+# Whether the timer passes a clock through every gate in each mode of the
+# hand-off constraints, shift with scan_en held at 1 included, so that the
+# registers and SRAM pins behind the gates are timed by the flat checks (a
+# probe, run 025; make signoff does not run it). Its bad input holds one
+# gate's enable at 0 in func, and the probe must name that gate.
+GATE_PROBE            = $(BUILD)/gate_clocks_1.4
+gate_probe_run        = $(call gate_clock_session,$(1),SS,$(2),$(HANDOFF)/cmp_lane.v,$(HANDOFF)/surabaya_cmp.v,\
+                          $(HANDOFF)/cmp_pll_ss.lib $(SRAM_LIBS),$(3))
+
+gate-clock-probe: gate-clock-probe-selftest
+	@mkdir -p $(GATE_PROBE)
+	@failed=0; \
+	for mode in func bringup shift; do \
+	  $(call gate_probe_run,$$mode,$(HANDOFF)/surabaya_cmp_$$mode.sdc,$(GATE_PROBE)/$$mode.log) || failed=1; \
+	done; \
+	exit $$failed
+
+gate-clock-probe-selftest:
+	@mkdir -p $(GATE_PROBE)
+	@{ cat $(HANDOFF)/surabaya_cmp_func.sdc; \
+	   echo 'set_case_analysis 0 [get_pins {u_lane3/clock_bank_gate_33/ENA}]'; } > $(GATE_PROBE)/closed_gate.sdc
+	@if { $(call gate_probe_run,closed,$(GATE_PROBE)/closed_gate.sdc,$(GATE_PROBE)/closed.log); } > /dev/null; then \
+	  echo "selftest: the probe passed a gate held closed"; exit 1; fi
+	@grep "gate u_lane3/clock_bank_gate_33 passes no clock" $(GATE_PROBE)/closed.log
+	@echo "selftest: the probe fails on a gate held closed"
+
+.PHONY: gate-clock-probe gate-clock-probe-selftest
+
 # ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
