@@ -194,6 +194,9 @@ LEF equals release 1.3's byte for byte.
   rising edge through an ICG whose ``SE`` is held at 1, so the SRAM pins
   behind the gates are untimed in the project's own shift-mode run. The
   sign-off command times them.
+  Correction (run 025): this was inferred, not run. The gate-clock probe
+  found every gate passing the clock in shift, and the registers and
+  SRAM pins behind them timed by the flat checks.
 - Equivalence of the release 1.4 RTL against release 1.3's, register by
   register with the gates as enables, is not settled. In scratch runs the
   equivalence tool proved the synthesized lane with the bank gates equal to

@@ -297,6 +297,10 @@ and OpenSTA passes no edge through such a gate, so the flops and SRAM pins
 behind the gates are untimed in the project's shift run; sign-off times
 them.
 
+Correction (run 025): this was inferred, not run. The gate-clock probe
+found every gate passing the clock in shift, and the registers and SRAM
+pins behind them timed by the flat checks.
+
 7 Release Runs of Releases 1.3 and 1.4
 ======================================
 

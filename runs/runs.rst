@@ -76,6 +76,7 @@ gate places      6ed4800  top    SIGNOFF PASS                 +7.1 ps           
 lp flat timing   6ed4800  both   flat, PASS                   +12.0 ps          0             +13.8 ps       none      none    none            023
 release runs     6ed4800  both   --release, SIGNOFF PASS      see record        0             see record     0         0       as above        023
 make signoff     8742be4  all    stopped in release 1.4       as recorded       0             as recorded    0         0       as run 022      024
+gate clocks      e3a1b0a  both   gate-clock probe, PASS       not timed         not timed     not timed      none      none    none            025
 ===============  =======  =====  ===========================  ================  ============  =============  ========  ======  ==============  ======
 
 The sign-off command's own figures of the last passing runs stand in
