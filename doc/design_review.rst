@@ -254,7 +254,9 @@ checks passed again, sign-off included, with flat insertion and skew of
 492.2 ps and 86.9 ps at SS; the gated flops now arrive about 30 ps after the
 free ones, which the skew shows. A copy drives its flops itself, and the
 lane's clock slew at a register pin rose to 54.3 ps at TT (limit 60 ps,
-top 44.7 ps), at a flop behind a copy.
+top 44.7 ps), at a flop behind a copy. ``make signoff`` on a clean checkout of commit
+40b92c0 rebuilt these layouts byte for byte and repeated every check named
+here, sign-off of both levels included, and all passed (run 026).
 
 Finding 23 is fixed in ``eco/release_1.4.patch``: every gated bank with a
 reset value (the parser's field table, the column map, the lane seeds, the

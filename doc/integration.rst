@@ -187,8 +187,10 @@ gates on the SRAM clock pins and on register banks (specification, section
 23), with release
 1.3's function, outlines, pins, macro places, PLL, layers and bumps.
 ``make release-1.4-handoff`` builds its views into ``build/handoff_1.4/``
-with the file names of section 1 and times them flat. Each view was compared
-with release 1.3's hand-off, as the table gives.
+with the file names of section 1 and times them flat. Release 1.4 is commit
+40b92c0, from whose clean checkout ``make signoff`` built these views and
+signed both levels off (run 026). Each view was compared with release 1.3's
+hand-off, as the table gives.
 
 .. table:: Views of release 1.4 against release 1.3
 

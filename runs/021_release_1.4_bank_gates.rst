@@ -33,13 +33,13 @@ in the simulation models.
    ============  ====================  =================  ==============  ======
    Level         Proof                 Compare points     Result          Exit
    ============  ====================  =================  ==============  ======
-   lane          1.3 netlist vs RTL    663                EQUIVALENT      0
-   lane          1.4 netlist vs RTL    753                EQUIVALENT      0
-   lane          1.3 vs 1.4, strict    7,657              EQUIVALENT      0
-   top           1.3 netlist vs RTL    608                EQUIVALENT      0
-   top           1.4 netlist vs RTL    638                EQUIVALENT      0
-   top           1.3 vs 1.4, strict    8,154              EQUIVALENT      0
-   lane          self-test             7,657              NOT-EQUIVALENT  1
+   lane          1.3 netlist vs RTL    663                equivalent      0
+   lane          1.4 netlist vs RTL    753                equivalent      0
+   lane          1.3 vs 1.4, strict    7,657              equivalent      0
+   top           1.3 netlist vs RTL    608                equivalent      0
+   top           1.4 netlist vs RTL    638                equivalent      0
+   top           1.3 vs 1.4, strict    8,154              equivalent      0
+   lane          self-test             7,657              not equivalent  1
    ============  ====================  =================  ==============  ======
 
 The fold moved 8 SRAM clock pins among the lane's 30 gates and none at the

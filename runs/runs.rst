@@ -77,6 +77,7 @@ lp flat timing   6ed4800  both   flat, PASS                   +12.0 ps          
 release runs     6ed4800  both   --release, SIGNOFF PASS      see record        0             see record     0         0       as above        023
 make signoff     8742be4  all    stopped in release 1.4       as recorded       0             as recorded    0         0       as run 022      024
 gate clocks      e3a1b0a  both   gate-clock probe, PASS       not timed         not timed     not timed      none      none    none            025
+make signoff     40b92c0  all    SIGNOFF PASS, all nine       as recorded       0             as recorded    0         0       as run 023      026
 ===============  =======  =====  ===========================  ================  ============  =============  ========  ======  ==============  ======
 
 The sign-off command's own figures of the last passing runs stand in
