@@ -41,8 +41,10 @@ reference         = $(SYNTHESIS_TOOL) ref --top $(1) $(foreach lib,$(2),--lib $(
                     $(foreach box,$(3),--blackbox $(box)) --remove-port scan_out --ignore-assertions \
                     -o $(4) --findings $(4).findings $(5) > $(6) 2>&1 || (tail -n 20 $(6); false)
 
-# The job names the cell libraries that it reads from in/lib.
-EQUIVALENCE_JOB   = tools/eqcheck_lane.job
+# The job names the cell libraries that it reads from in/lib. Lanes of the
+# 1.3 GHz grade may hold SLVT cells as well, whose libraries the second job
+# adds.
+EQUIVALENCE_JOB   = $(if $(filter SLVT,$(GRADE_VTS)),tools/eqcheck_lane_slvt.job,tools/eqcheck_lane.job)
 EQUIVALENCE_LIB_NAMES = $(shell grep -o "in/lib/[^']*" $(EQUIVALENCE_JOB) | xargs -n 1 basename)
 
 # Run in the real folder with the inputs one folder below it; only exit 0 passes.
