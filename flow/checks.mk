@@ -47,7 +47,7 @@ timed                 = start=$$(date +%s); ( $(2) ); status=$$?; \
 ci: signoff-function place-checks equivalence-lane early checks grade-ci
 
 # A grade's CI steps, made by "make grade-1300-ci-grade"
-ci-grade: place-checks early
+ci-grade: place-checks early check-floorplan check-scan
 
 # A grade's own checks: floorplan and scan targets on its placed levels, and
 # the lane's signal pins against release 1.1's abstract
@@ -102,6 +102,8 @@ PLACE_DIR_cmp_lane      = $(LANE)
 PLACE_DIR_surabaya_cmp  = $(TOP)
 PLACE_SDC_cmp_lane      = $(LANE_MODE_SDC)
 PLACE_SDC_surabaya_cmp  = $(TOP_MODE_SDC)
+PLACE_SPARES_cmp_lane   =
+PLACE_SPARES_surabaya_cmp =
 
 place-checks: place-check-cmp_lane place-check-surabaya_cmp
 
@@ -113,12 +115,12 @@ place-check-%:
 	for mode in func bringup shift; do \
 	  DESIGN_NAME=$* RESULTS_DIR=$(PLACE_DIR_$*) REPORTS_DIR=$(CHECKS)/$* FLOW_CORNERS=slow \
 	  FLOW_VTS="$(GRADE_VTS)" MACRO_LIBS_SLOW="$(PLACE_LIBS_$*)" SDC_FILE=$(PLACE_SDC_$*)_$$mode.sdc \
-	  CHECK_STAGE=8_scan_stitch CHECK_LAYOUT=0 \
+	  CHECK_STAGE=8_scan_stitch CHECK_LAYOUT=0 CHECK_SPARES=$(PLACE_SPARES_$*) \
 	  $(call place_check,$(CHECKS)/$*/place_$$mode.log) || failed=1; \
 	done; \
 	DESIGN_NAME=$* RESULTS_DIR=$(PLACE_DIR_$*) REPORTS_DIR=$(CHECKS)/$* FLOW_CORNERS=slow \
 	FLOW_VTS="$(GRADE_VTS)" MACRO_LIBS_SLOW="$(PLACE_LIBS_$*)" SDC_FILE=$(PLACE_SDC_$*)_func.sdc \
-	CHECK_STAGE=9_detail_place CHECK_LAYOUT=1 \
+	CHECK_STAGE=9_detail_place CHECK_LAYOUT=1 CHECK_SPARES=$(PLACE_SPARES_$*) \
 	$(call place_check,$(CHECKS)/$*/place_layout.log) || failed=1; \
 	exit $$failed
 

@@ -37,8 +37,10 @@ release-1.4-%: eco-source
 signoff-grades: $(addsuffix -signoff-grade,$(addprefix grade-,$(GRADES))) release-1.3-signoff-release \
                 release-1.4-signoff-release
 
-# CI places each grade's levels, checks their constraints and runs the
-# early sign-off on them.
-# One make of each grade runs both, so that its levels are built once even
-# when CI runs steps side by side.
+# CI places the levels of each grade and of release 1.4, checks their
+# constraints, macros and supplies, runs the early sign-off on them and holds
+# them to the floorplan and scan targets. Release 1.4's placed lane is also
+# proved equal to its RTL. One make of each grade or release runs all of
+# these, so that its levels are built once even when CI runs steps side by
+# side.
 grade-ci: $(addsuffix -ci-grade,$(addprefix grade-,$(GRADES))) release-1.4-ci-release

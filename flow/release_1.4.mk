@@ -88,7 +88,8 @@ signoff-levels-1.4: $(RELEASE_BUILD)
 release-1.4: lane top $(LANE)/spares.csv $(TOP)/spares.csv
 
 checks-1.4: checks-spares-1.4 checks-spares-1.4-selftest check-floorplan-1.4 check-floorplan-selftest \
-            check-scan check-scan-selftest check-lef-pins-1.3 check-sram-clocks-1.4 check-sram-clocks-1.4-selftest \
+            check-scan check-scan-selftest check-scan-1.4 check-xprop-1.4 check-xprop-1.4-selftest \
+            check-lef-pins-1.3 check-sram-clocks-1.4 check-sram-clocks-1.4-selftest \
             equivalence-1.4 equivalence-1.4-selftest
 
 # The placed levels hold the spare groups already, whose flops the floorplan
@@ -118,6 +119,64 @@ checks-spares-1.4-selftest:
 	@echo "selftest: the check of the new mix fails on release 1.3's groups"
 
 .PHONY: checks-spares-1.4-selftest
+
+# ------------------------------------------------------------------------------
+# Scan shift through the final netlists
+# ------------------------------------------------------------------------------
+# The lane alone and in the top's 20 chains, after the clock trees, closure
+# and fill. The spare flops are on no chain.
+$(CHECKS)/cmp_lane/final.v: $(LANE)/14_final.odb
+	mkdir -p $(dir $@)
+	$(call write_netlist,$<,$@,$(dir $@)final_netlist.log)
+$(CHECKS)/surabaya_cmp/final.v: $(TOP)/14_final.odb
+	mkdir -p $(dir $@)
+	$(call write_netlist,$<,$@,$(dir $@)final_netlist.log)
+
+check-scan-1.4: $(CELL_MODELS)/models.f $(CHECKS)/cmp_lane/final.v $(CHECKS)/surabaya_cmp/final.v
+	$(call simulate,$(SCAN_BENCH) $$(cat $<) $(CHECKS)/cmp_lane/final.v scripts/scan_shift_tb.sv \
+	  $$($(LANE_LENGTHS)),$(CHECKS)/cmp_lane/scan_final.log)
+	$(call simulate,$(SCAN_BENCH) -DTOP_LEVEL $$(cat $<) $(PLL_MODEL) $(CHECKS)/cmp_lane/final.v \
+	  $(CHECKS)/surabaya_cmp/final.v scripts/scan_shift_tb.sv $$($(TOP_LENGTHS)),$(CHECKS)/surabaya_cmp/scan_final.log)
+	grep -q "^SCAN PASS" $(CHECKS)/cmp_lane/scan_final.log
+	grep -q "^SCAN PASS" $(CHECKS)/surabaya_cmp/scan_final.log
+
+# ------------------------------------------------------------------------------
+# Four states from reset
+# ------------------------------------------------------------------------------
+# One short test of the top testbench on the release 1.4 RTL, with the grade's
+# PLL model at its 1.3 GHz strap. The gates' latches start unknown, so a
+# register bank gets its reset value only through the reset term of its gate.
+ECO14_TOP_RTL_FILES   = $(call design_files,$(ECO14_SOURCE)/design.json,files)
+ECO14_XPROP_BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["bench"]["files"] if not f.endswith("_pkg.sv")))' $(ECO14_SOURCE)/design.json)
+XPROP14               = $(CHECKS14)/xprop
+XPROP14_BROKEN        = $(CHECKS14)/xprop_broken
+
+# $(call xprop14,RTL FILES,LOG)
+xprop14               = $(call simulate,--top surabaya_cmp_tb '-DCASE_ROOT="$(ECO14_SOURCE)/tests/cases/"' \
+                          $(call cell_library,$(filter %RVT_TT_201020.v %RVT_TT_220101.v,$(shell cat $(CELL_MODELS)/models.f))) \
+                          sim/cmp_pll_ctrl_pkg.sv $(SRAM_MODELS) $(1) sim/cmp_pll_1300_model.sv \
+                          $(ECO14_XPROP_BENCH_FILES) $(XPROP_TEST) +strap=000D,$(2))
+
+check-xprop-1.4: $(CELL_MODELS)/models.f $(ECO14_SOURCE)/design.json
+	mkdir -p $(XPROP14)
+	$(call xprop14,$(filter-out %/rtl/cmp_pll.sv,$(ECO14_TOP_RTL_FILES)),$(XPROP14)/sim.log)
+	grep -q "^BENCH PASS" $(XPROP14)/sim.log
+
+# A copy of the clock control whose reference gate takes an unknown enable,
+# so that the core clock is unknown from power-up
+check-xprop-1.4-selftest: $(CELL_MODELS)/models.f $(ECO14_SOURCE)/design.json
+	mkdir -p $(XPROP14_BROKEN)
+	sed 's/\.enable *(ref_enable),/.enable      (1'"'"'bx),/' $(ECO14_SOURCE)/rtl/cmp_clock_control.sv \
+	  > $(XPROP14_BROKEN)/cmp_clock_control.sv
+	@if cmp -s $(ECO14_SOURCE)/rtl/cmp_clock_control.sv $(XPROP14_BROKEN)/cmp_clock_control.sv; then \
+	  echo "selftest: the clock control copy is not broken"; exit 1; fi
+	@if $(call xprop14,$(filter-out %/rtl/cmp_pll.sv %/rtl/cmp_clock_control.sv,$(ECO14_TOP_RTL_FILES)) \
+	     $(XPROP14_BROKEN)/cmp_clock_control.sv,$(XPROP14_BROKEN)/sim.log); then \
+	  echo "selftest: the four-state simulation passed a clock gate with an unknown enable"; exit 1; fi
+	@grep -q "control output unknown" $(XPROP14_BROKEN)/sim.log
+	@echo "selftest: four-state simulation fails on a clock gate with an unknown enable"
+
+.PHONY: check-scan-1.4 check-xprop-1.4 check-xprop-1.4-selftest
 
 # ------------------------------------------------------------------------------
 # Memory clocks and pictures
@@ -203,9 +262,21 @@ gate-clock-probe-selftest:
 # CI
 # ------------------------------------------------------------------------------
 # The bench, coverage and mutants of the release 1.4 RTL, from its patched
-# sources, at both levels.
-ci-release: signoff-function-cmp_lane_1300_lp signoff-function-surabaya_cmp_1300_lp
+# sources, at both levels, and its four-state run. Both levels are then laid
+# out from that RTL through placement, for the checks of constraints, macros
+# and supplies, the early sign-off, the floorplan and scan targets and the
+# equivalence of the placed lane with its RTL.
+ci-release: signoff-function-cmp_lane_1300_lp signoff-function-surabaya_cmp_1300_lp \
+            place-checks early check-floorplan-1.4 check-scan equivalence-lane check-xprop-1.4
 signoff-function-cmp_lane_1300_lp signoff-function-surabaya_cmp_1300_lp: $(ECO14_SOURCE)/design.json
+
+LANE_RTL_FILES        = $(call design_files,$(ECO14_SOURCE)/designs/cmp_lane.json,files)
+equivalence-lane: $(ECO14_SOURCE)/design.json
+
+# The spare groups stand in the placed levels, and their flops' clock pins
+# are tied low.
+PLACE_SPARES_cmp_lane = $(LANE)/spares.csv
+PLACE_SPARES_surabaya_cmp = $(TOP)/spares.csv
 
 .PHONY: ci-release
 

@@ -69,6 +69,45 @@ foreach line $lines {
     lappend kept $line
 }
 set lines $kept
+
+# Spare flops keep their clock pins tied low until a metal change takes them
+# into use, so with the level's spare list given, a spare flop's CLK leaves
+# the list of unclocked pins. Any other unclocked pin still fails.
+if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
+    set handle [open $::env(CHECK_SPARES)]
+    set spare_flops {}
+    foreach row [split [read $handle] "\n"] {
+        if {[regexp {^(spare_g[0-9]+_flop),} $row -> name]} {
+            lappend spare_flops $name
+        }
+    }
+    close $handle
+    verdict "spare flops of $mode" [expr {[llength $spare_flops] > 0}] \
+        "[llength $spare_flops] in $::env(CHECK_SPARES)"
+
+    set kept {}
+    set header {}
+    set pins {}
+    foreach line [concat $lines [list END]] {
+        if {$header ne "" && [regexp {^  (\S+)/CLK$} $line -> instance]} {
+            if {[lsearch -exact $spare_flops $instance] < 0} {
+                lappend pins $line
+            }
+            continue
+        }
+        if {$header ne "" && [llength $pins] > 0} {
+            lappend kept $header {*}$pins
+        }
+        set header {}
+        set pins {}
+        if {[regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.$} $line]} {
+            set header $line
+        } elseif {$line ne "END"} {
+            lappend kept $line
+        }
+    }
+    set lines $kept
+}
 verdict "endpoints of $mode" [expr {[llength $lines] == 0}] \
     "[llength $lines] report lines in $report [lrange $lines 0 2]"
 
