@@ -126,9 +126,8 @@ The grade assumes that the PLL gives 1.3 GHz (769 ps) from the same 100 MHz
 reference when the fuse block drives ``strap`` to 16'h000D, with jitter
 inside the same 27 ps and 8 ps of uncertainty, and draws 3.55 mW from
 ``VDD_PLL``, the 3 mW of 1.1 GHz scaled with the frequency. The analog team
-must confirm this. The grade's PLL views and its behavioural model
-(``sim/cmp_pll_1300_model.sv``, which runs 769 ps on that strap value) carry
-the assumption, and the grade's power was signed off with it.
+must confirm this. The grade's PLL views and its behavioural model (section
+3) carry the assumption, and the grade's power was signed off with it.
 
 1.3 Views of release 1.3
 ------------------------
@@ -275,14 +274,21 @@ below are the ones the views assume, and the analog team's PLL must meet them.
    ====================  ==================================================
    footprint             30 x 25 um, pins on the south side
    reference             ``ref_clk``, 100 MHz
-   output                ``clk_out``, 1.1 GHz (909 ps); 1.3 GHz (769 ps)
-                         in the 1.3 GHz grade, by strap 16'h000D
+   output                ``clk_out``, 1.1 GHz (909 ps) at the analog team's
+                         fuse setting; 1.3 GHz (769 ps) in the 1.3 GHz
+                         grade, by strap 16'h000D
    lock                  asynchronous, falls whenever ``clk_out`` stops
    straps                ``strap[15:0]``, static from the fuse block
    supply                ``VDD_PLL`` at 0.7 V on its own bump, 3 mW;
                          3.55 mW in the 1.3 GHz grade
    keep-out              5 um halo free of cells, no signal below M7
    ====================  ==================================================
+
+The strap value of the 1.1 GHz setting is the analog team's, and the project
+does not fix it. The 1.1 GHz grade's behavioural model
+(``sim/cmp_pll_model.sv``) ignores the straps and runs 909 ps. The 1.3 GHz
+grade's (``sim/cmp_pll_1300_model.sv``) runs 769 ps on 16'h000D and 909 ps on
+every other value.
 
 4 Clocks and Resets
 ===================

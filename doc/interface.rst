@@ -54,7 +54,8 @@ at the ports of ``surabaya_cmp`` or ``cmp_lane``.
    ``scan_en``           in     1      scan shift enable
    ``scan_in``           in     20     chains, bits 4L+3 to 4L to lane L, 19 to 16 to the top
    ``scan_out``          out    20     chains, same order, 0 until the chains are stitched
-   ``stat_pll_locked``   out    1      PLL lock after a two-flop synchronizer on the reference clock
+   ``stat_pll_locked``   out    1      PLL lock after a two-flop synchronizer on the reference clock,
+                                            0 while ``por_n`` is low
    ``stat_on_pll``       out    1      the core clock comes from the PLL
    ``stat_cfg_error``    out    1      configuration error, sticky until an engine reset or ``por_n``
    ====================  =====  =====  ============================================================
@@ -159,7 +160,9 @@ resource. Stream order means the order of the beats at the south port.
    data beats after a reset, before     Accepted with ``s_axis_tready`` high and discarded. They
    the first configuration beat         make no token, field or chunk. From release 1.3 each one
                                         sets ``stat_cfg_error`` (section 5.3).
-   unknown opcode                       Consumed. Sets ``stat_cfg_error``. No other effect.
+   unknown opcode                       Consumed. Sets ``stat_cfg_error`` and, like every
+                                        configuration beat, ends the discarding after a reset.
+                                        No other effect.
    configuration beat inside an open    Outside the format. The outcome is undefined.
    data packet
    ===================================  =========================================================
@@ -171,13 +174,29 @@ resource. Stream order means the order of the beats at the south port.
 --------------
 
 A beat is taken on an edge where ``s_axis_tvalid`` and ``s_axis_tready`` are
-both 1. ``s_axis_tready`` falls for one of three reasons. A lane's launch
-register holds a field without a credit, a configuration beat waits for
-earlier fields, or a ``SET_LENGTH`` or ``SET_FIELD`` beat sits in the port
-register. In the last case the next beat waits one cycle, because its field
-positions are formed from the descriptor as it enters the port register. It
-is 0 from the first core edge after a synchronized reset request until the
-reset pipeline has released. A ``por_n`` assertion forces it to 0 at once.
+both 1. ``s_axis_tready`` comes from a register. A beat offered while the port
+register cannot take it is taken into a skid register of one beat, and
+``s_axis_tready`` is 0 from the next edge until the skid register is free. The
+port register cannot take a beat while the beat in it waits for one of four
+reasons.
+
+* A lane's launch register holds a field without a credit.
+* A configuration beat waits for earlier fields.
+* The beat carries k tokens for one lane, which are several fields, or a field
+  and the flush of a packet's last beat. The launch register sends them one a
+  cycle (specification, section 13), so the beat holds the port register for
+  k - 1 cycles.
+* A ``SET_LENGTH`` or ``SET_FIELD`` beat sits in the port register. The next
+  beat waits one cycle, because its field positions are formed from the
+  descriptor as it enters the port register.
+
+A descriptor write taken on an idle port, as the first beat after a reset or
+after a pause, leaves ``s_axis_tready`` at 1. The next beat is then taken into
+the skid register, and ``s_axis_tready`` is 0 for one cycle after that.
+
+``s_axis_tready`` is 0 from the first core edge after a synchronized reset
+request until the reset pipeline has released (specification, section 12.3).
+A ``por_n`` assertion forces it to 0 at once.
 
 5.2 North port
 --------------
@@ -217,7 +236,8 @@ discarded beat. A beat that waits in the skid register or behind a held beat
 sets the flag one edge after it enters the port register. The release 1.1
 engine of the 1.1 GHz grade keeps the unknown opcode as the only cause.
 
-``stat_pll_locked`` follows ``lock`` two reference cycles late.
+``stat_pll_locked`` follows ``lock`` two reference cycles late, and is 0 while
+``por_n`` is low.
 ``stat_on_pll`` rises when the switch has moved to the PLL and falls only
 with ``por_n``.
 

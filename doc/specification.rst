@@ -43,9 +43,10 @@ them by unit and in the final layouts.
 
 A lane codes one context bin, or ``BYPASS_BINS`` bypass bins, per cycle. A hit
 costs 9 coder cycles and a miss costs 1 + 64 / ``BYPASS_BINS`` cycles, which is
-5 at the chosen width of 16. Four lanes therefore sustain at least 4 / 9 =
-0.444 fields per cycle, or 31 Gb/s of 64-bit fields at 1.1 GHz, and more
-wherever fields miss.
+5 at the chosen width of 16. On packets that give every lane a field, four
+lanes therefore sustain at least 4 / 9 = 0.444 fields per cycle, or 31 Gb/s
+of 64-bit fields at 1.1 GHz, and more wherever fields miss. Configuration
+tokens and empty chunks cost a lane the cycles of section 4.
 
 .. table:: Lane parameter
 
@@ -129,8 +130,10 @@ closes a chunk. The opcode is ``tdata[7:0]``. Bits not listed are ignored.
    other   none            none                 sets ``stat_cfg_error``
    ======  ==============  ===================  ============================================
 
-A beat with an unknown opcode is consumed with no other effect. It sets
-``stat_cfg_error``, which stays set until an engine reset.
+A beat with an unknown opcode is consumed. It sets ``stat_cfg_error``, which
+stays set until an engine reset, and like every configuration beat it ends
+the discarding of data beats after a reset (section 12.4). It has no other
+effect.
 
 The engine reset gives the following configuration. Dictionaries and context
 states are not cleared by any reset, so the host loads every entry and context
@@ -183,6 +186,35 @@ Seed and dictionary writes act in the lane front end in token order. A lookup
 behind the write sees the new entry and a lookup ahead of it sees the old one.
 A context write passes the binarizer, takes one coder bin slot and writes its
 whole word in C3, in order with the bins around it.
+
+The front end admits a token into its three lookup stages only while the
+binarizer's entry queue of 4 has room for it and for every token already in
+those stages, and the queue counts its head entry until the edge that pops
+it. An admitted token reaches the head of the queue four cycles later, so at
+most four entries pass the queue in any five cycles. Dictionary and seed
+writes end in the lookup and never enter the queue. The following table gives
+the rate at which a lane takes each kind other than a field, and the cycles
+that it adds to a lane that is busy coding fields.
+
+.. table:: Token rates
+
+   ========================  ============================  ==========================================
+   Kind                      Rate into one lane            Cycles added to a busy lane
+   ========================  ============================  ==========================================
+   dictionary write          one a cycle                   none
+   seed write                one a cycle                   none
+   context write             at most four in five cycles   1 for one write, k + 2 + floor((k - 2) / 4)
+                                                           for a run of k >= 2 between two fields
+   flush directly behind a   one per chunk                 none (section 7.3)
+   field
+   flush of an empty chunk   one in two cycles             2 (section 7.3)
+   ========================  ============================  ==========================================
+
+A context write leaves the queue in one cycle. Behind a run of two or more,
+the coder waits 2 cycles for the entries of the next field, which were
+admitted only when the field ahead of the run left the queue, and from six
+writes on the four-in-five limit adds one cycle for every four more. An empty
+chunk sends its two words at one word a cycle.
 
 4.1 SRAM Accesses
 -----------------
@@ -390,7 +422,7 @@ The MPS transition is min(s + 1, 62).
 A group of k = ``BYPASS_BINS`` bypass bins with value v (k bits, first bin the
 MSB) is coded as L = L x 2^k + v x R and B = B + k. R does not change. In the
 pipeline the product v x R is formed in C2 from the registered range and added
-to low in C3, one stage after the range (section 12.2).
+to low in C3, one stage after the range (section 17.1).
 
 7.3 Termination
 ---------------
@@ -399,7 +431,13 @@ A flush token terminates the chunk. The coder takes
 V = ceil(L / 256) x 256, which lies in [L, L + R) because R >= 256. The code of
 the chunk is the B + 1 bits of V >> 8, MSB first. Range and low then restart at
 510 and 0, and the next chunk's first bin may be coded in the cycle after the
-chunk's last bin, so a flush costs no coder cycle. The code is the exact binary
+chunk's last bin. A flush that is second in the entry queue when the last bin
+of a field or a context write is coded closes the chunk in that slot and
+costs no coder cycle. A flush that reaches the head of the queue alone, as the
+flush of an empty chunk always does, takes a coder slot of its own. The flush
+of an empty chunk costs a busy lane 2 cycles. Besides its own slot, the packer
+waits one cycle, because the close reaches it while the previous chunk's last
+words are still being sent. The code is the exact binary
 expansion of V, so every carry of low into bits already formed is resolved
 before a word leaves the packer.
 
@@ -525,9 +563,9 @@ behavioural model in simulation, where ``clk_out`` runs at 909 ps (454 and
 455 ps halves) after lock.
 
 In the reference domain (``ref_clk``, or ``scan_clk`` when ``test_mode`` is 1)
-``lock`` passes a two-flop ``cmp_sync`` to ``stat_pll_locked``. A filter
-counter requests the PLL once lock has been seen high for 256 consecutive
-reference cycles. The request is sticky until ``por_n``.
+``lock`` passes a two-flop ``cmp_sync`` to ``stat_pll_locked``, which ``por_n``
+clears. A filter counter requests the PLL once lock has been seen high for 256
+consecutive reference cycles. The request is sticky until ``por_n``.
 
 The switch has an enable chain of two flops in each clock domain,
 cross-coupled, and a ``cmp_clock_gate`` on each clock. The reference chain
@@ -540,7 +578,10 @@ two branches are ORed, and ``cmp_clock_mux`` then selects ``scan_clk`` when
 ``test_mode`` is 1. The PLL-domain enable flops are clocked by ``clk_out``, or
 by ``scan_clk`` in test mode. The switch stays on the PLL until ``por_n``. A
 later loss of lock shows only on ``stat_pll_locked``. ``stat_on_pll`` is 1
-while the PLL branch is selected.
+while the PLL branch is selected. It rises in the 259th reference cycle after
+``stat_pll_locked`` rises. The filter and the request take 256 cycles, the
+reference chain 2, the falling-edge flop half a cycle and the PLL chain two
+PLL cycles.
 
 The PLL is taken to drop ``lock`` whenever ``clk_out`` stops, so the
 controller never asks again for a stopped PLL after ``por_n``. The PLL's own
@@ -621,11 +662,20 @@ and the spine's own stage-2 register for the channel ends.
    0      request seen, ``s_axis_tready`` and ``m_axis_tvalid`` flops go low
    1      stretch counter loaded, stage 1 asserted
    2      stage 2 asserted in every lane and in the spine's channel ends
+   3      registers on stage 2 take their reset values, ``stat_cfg_error`` 0
    =====  ===============================================================
 
-Release follows the same path. Stage 1 releases at least 4 cycles after the
-request ends, stage 2 one edge later, and the port flops may rise on the edge
-after stage 2 has released.
+Edge 0 is the third core edge after ``rst_n`` falls, since the request passes
+the synchronizer first, and the first core edge after ``por_n`` falls, which
+clears the synchronizer at once. ``stat_cfg_error`` is therefore 0 from the
+sixth core edge after ``rst_n`` falls and from the fourth after ``por_n``
+falls.
+
+Release follows the same path. Stage 1 releases on the sixth core edge after
+the request ends, stage 2 one edge later, and the port flops rise on the edge
+after stage 2 has released. ``s_axis_tready`` is 1 again from the tenth core
+edge after ``rst_n`` or ``por_n`` rises, and from the eighth in test mode,
+where the synchronizer is bypassed.
 
 12.4 Channel ends and port gating
 ---------------------------------
