@@ -184,8 +184,8 @@ reasons.
 * A configuration beat waits for earlier fields.
 * The beat carries k tokens for one lane, which are several fields, or a field
   and the flush of a packet's last beat. The launch register sends them one a
-  cycle (specification, section 13), so the beat holds the port register for
-  k - 1 cycles.
+  cycle (specification, section 13), so the beat stays in the port register
+  k - 1 cycles longer than a beat with one token.
 * A ``SET_LENGTH`` or ``SET_FIELD`` beat sits in the port register. The next
   beat waits one cycle, because its field positions are formed from the
   descriptor as it enters the port register.
