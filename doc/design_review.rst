@@ -268,4 +268,6 @@ release 1.3's, register by register from any state with every gate as an
 enable, passed at both levels, and it fails when a gate's reset term is
 dropped. Of the reset-term mutants, the benches catch the accumulator's, the
 hold bank's, the parser table's and the column map's; the seeds' survives
-them and stands in ``tb/pending`` (run 021, section 2).
+them and stands in ``tb/pending`` (run 021, section 2). The four-state
+check of release 1.4's RTL passes, and it does not find the parser table's
+or the column map's gate without its reset term (run 027, section 3).

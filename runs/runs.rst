@@ -78,6 +78,11 @@ release runs     6ed4800  both   --release, SIGNOFF PASS      see record        
 make signoff     8742be4  all    stopped in release 1.4       as recorded       0             as recorded    0         0       as run 022      024
 gate clocks      e3a1b0a  both   gate-clock probe, PASS       not timed         not timed     not timed      none      none    none            025
 make signoff     40b92c0  all    SIGNOFF PASS, all nine       as recorded       0             as recorded    0         0       as run 023      026
+1.4 place chk    f02545a  both   place checks, FAIL           not timed         not timed     not timed      none      none    none            027
+CI with fault    3b0ed99  all    CI, PASS (fault unseen)      not timed         not timed     not timed      none      none    none            027
+CI with fault    501e1c3  all    CI, FAIL (fault found)       not timed         not timed     not timed      none      none    none            027
+CI               501e1c3  all    CI, PASS in 804 s            not timed         not timed     not timed      none      none    none            027
+make signoff     501e1c3  all    SIGNOFF PASS, all nine       as recorded       0             as recorded    0         0       as run 023      027
 ===============  =======  =====  ===========================  ================  ============  =============  ========  ======  ==============  ======
 
 The sign-off command's own figures of the last passing runs stand in
