@@ -312,6 +312,9 @@ its least significant byte.
 6 Binarization and Context Model
 ================================
 
+A field hits when the dictionary entry at its hash address equals its value
+zero-extended to 64 bits, compared in all 64 bits.
+
 Bin 0 of every field is the hit flag, a context bin at node 0. A hit adds 8
 context bins, the dictionary address MSB first. The node of address bin j
 starts at 1 and becomes 2 x node + bin after each bin, so address bins use
