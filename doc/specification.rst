@@ -192,22 +192,24 @@ binarizer's entry queue of 4 has room for it and for every token already in
 those stages, and the queue counts its head entry until the edge that pops
 it. An admitted token reaches the head of the queue four cycles later, so at
 most four entries pass the queue in any five cycles. Dictionary and seed
-writes end in the lookup and never enter the queue. The following table gives
-the rate at which a lane takes each kind other than a field, and the cycles
-that it adds to a lane that is busy coding fields.
+writes end in the lookup and never enter the queue, but they count against the
+admission limit for the three cycles that they spend in the lookup stages. The
+following table gives the rate at which a lane takes each kind other than a
+field, and the cycles that it adds to a lane that is busy coding fields.
 
 .. table:: Token rates
 
    ========================  ============================  ==========================================
    Kind                      Rate into one lane            Cycles added to a busy lane
    ========================  ============================  ==========================================
-   dictionary write          one a cycle                   none
-   seed write                one a cycle                   none
+   dictionary write          one a cycle                   none for a run of k <= N between two
+                                                           fields, at most k + 1 - N for k > N
+   seed write                one a cycle                   as a dictionary write, in one run with it
    context write             at most four in five cycles   1 for one write, k + 2 + floor((k - 2) / 4)
                                                            for a run of k >= 2 between two fields
    flush directly behind a   one per chunk                 none (section 7.3)
    field
-   flush of an empty chunk   one in two cycles             2 (section 7.3)
+   flush of an empty chunk   one in two cycles             2 or more (section 7.3)
    ========================  ============================  ==========================================
 
 A context write leaves the queue in one cycle. Behind a run of two or more,
@@ -215,6 +217,35 @@ the coder waits 2 cycles for the entries of the next field, which were
 admitted only when the field ahead of the run left the queue, and from six
 writes on the four-in-five limit adds one cycle for every four more. An empty
 chunk sends its two words at one word a cycle.
+
+With q entries in the queue, dictionary and seed writes pass the lookup at
+4 - q in every four cycles, and the field behind a run of them is admitted only
+behind its last write. A run that outlasts the room left beside the fields
+ahead therefore delays the next field. A run of k such writes adds no cycle
+for k <= N, and the following table gives N and the cycles added for k > N.
+N is set by the last fields ahead of the run, and each miss among them lowers
+N, because a miss is 4 cycles shorter than a hit. The lowering is listed from
+the earliest of these fields to the last.
+
+.. table:: Writes taken without delay
+
+   ===================  ===============  =========  ==========  ==========================
+   Run                  Fields that      N behind   Lowered by  Cycles added for k > N
+                        set N            hits       a miss
+   ===================  ===============  =========  ==========  ==========================
+   between two packets  last two         5          1, 2        k + 1 - N
+   inside a packet      last three       11         1, 2, 3     k - N, or k + 1 - N with
+                                                                exactly three fields of
+                                                                the packet ahead
+   ===================  ===============  =========  ==========  ==========================
+
+These figures hold where the packet ahead of a run between packets holds three
+or more fields, and where a run inside a packet follows three or more of its
+fields. Between packets of two fields they hold as well, except that a run of
+N + 1 writes adds 1 cycle instead of 2 behind every other packet. Between
+packets of one field, each run still holds back the field ahead of the next
+run, so N falls to 3 behind hits and 1 behind misses, and a run of N + 1 or
+N + 2 writes adds one cycle less than k + 1 - N behind every other packet.
 
 4.1 SRAM Accesses
 -----------------
@@ -437,12 +468,20 @@ the chunk is the B + 1 bits of V >> 8, MSB first. Range and low then restart at
 chunk's last bin. A flush that is second in the entry queue when the last bin
 of a field or a context write is coded closes the chunk in that slot and
 costs no coder cycle. A flush that reaches the head of the queue alone, as the
-flush of an empty chunk always does, takes a coder slot of its own. The flush
-of an empty chunk costs a busy lane 2 cycles. Besides its own slot, the packer
-waits one cycle, because the close reaches it while the previous chunk's last
-words are still being sent. The code is the exact binary
-expansion of V, so every carry of low into bits already formed is resolved
-before a word leaves the packer.
+flush of an empty chunk always does, takes a coder slot of its own. The code
+is the exact binary expansion of V, so every carry of low into bits already
+formed is resolved before a word leaves the packer.
+
+The close of an empty chunk waits in the packer until the last close word of
+the chunk ahead has been sent, and once the packer's skid FIFO is full the
+coder waits as long. The close words are the words still held back for a
+carry (the last word with a zero bit and any run of all-ones words behind it),
+the partial last word and the count word, and they leave at one a cycle. With
+output credits at hand, the flush of an empty chunk therefore costs a busy
+lane, its own slot included, one cycle for each close word of the chunk ahead.
+That is 2 behind an empty chunk or a chunk whose code fits in one word, 3 or 4
+behind a longer code, and one more for each word of a held run of all-ones
+words.
 
 As a worked example, one context bin 1 with state 0 and MPS 0 from the start of
 a chunk gives q = 3, r = 240 and R = 270. The bin is an LPS, so L = 270,
