@@ -83,6 +83,7 @@ CI with fault    3b0ed99  all    CI, PASS (fault unseen)      not timed         
 CI with fault    501e1c3  all    CI, FAIL (fault found)       not timed         not timed     not timed      none      none    none            027
 CI               501e1c3  all    CI, PASS in 804 s            not timed         not timed     not timed      none      none    none            027
 make signoff     501e1c3  all    SIGNOFF PASS, all nine       as recorded       0             as recorded    0         0       as run 023      027
+token rates      1b1d6b6  lane   RTL simulation, no layout    not timed         not timed     not timed      none      none    none            028
 ===============  =======  =====  ===========================  ================  ============  =============  ========  ======  ==============  ======
 
 The sign-off command's own figures of the last passing runs stand in
