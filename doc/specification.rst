@@ -473,8 +473,9 @@ is the exact binary expansion of V, so every carry of low into bits already
 formed is resolved before a word leaves the packer.
 
 The close of an empty chunk waits in the packer until the last close word of
-the chunk ahead has been sent, and once the packer's skid FIFO is full the
-coder waits as long. The close words are the words still held back for a
+the chunk ahead has been sent. The binarizer issues a coder slot only with a
+credit for the packer's skid FIFO of 8 entries, so once the credits are used
+up the coder waits as long. The close words are the words still held back for a
 carry (the last word with a zero bit and any run of all-ones words behind it),
 the partial last word and the count word, and they leave at one a cycle. With
 output credits at hand, the flush of an empty chunk therefore costs a busy
