@@ -221,26 +221,22 @@ chunk sends its two words at one word a cycle.
 With q entries in the queue, dictionary and seed writes pass the lookup at
 4 - q in every four cycles, and the field behind a run of them is admitted only
 behind its last write. A run that outlasts the room left beside the fields
-ahead therefore delays the next field. A run of k such writes adds no cycle
-for k <= N, and the following table gives N and the cycles added for k > N.
-N is set by the last fields ahead of the run, and each miss among them lowers
-N, because a miss is 4 cycles shorter than a hit. The lowering is listed from
-the earliest of these fields to the last.
+ahead therefore delays the next field. Between two packets, a run of k such
+writes adds no cycle for k <= N, and the following table gives N and the
+cycles added for k > N. N is set by the last fields ahead of the run, and each
+miss among them lowers N, because a miss is 4 cycles shorter than a hit. The
+lowering is listed from the earliest of these fields to the last.
 
 .. table:: Writes taken without delay
 
-   ===================  ===============  =========  ==========  ==========================
-   Run                  Fields that      N behind   Lowered by  Cycles added for k > N
-                        set N            hits       a miss
-   ===================  ===============  =========  ==========  ==========================
-   between two packets  last two         5          1, 2        k + 1 - N
-   inside a packet      last three       11         1, 2, 3     k - N, or k + 1 - N with
-                                                                exactly three fields of
-                                                                the packet ahead
-   ===================  ===============  =========  ==========  ==========================
+   ===============  =========  ==========  ======================
+   Fields that      N behind   Lowered by  Cycles added for k > N
+   set N            hits       a miss
+   ===============  =========  ==========  ======================
+   last two         5          1, 2        k + 1 - N
+   ===============  =========  ==========  ======================
 
-These figures hold where the packet ahead of a run between packets holds three
-or more fields, and where a run inside a packet follows three or more of its
+These figures hold where the packet ahead of a run holds three or more
 fields. Between packets of two fields they hold as well, except that a run of
 N + 1 writes adds 1 cycle instead of 2 behind every other packet. Between
 packets of one field, each run still holds back the field ahead of the next

@@ -63,7 +63,10 @@ miss in the third-last, second-last and last field, and k - N cycles for
 k > N, or k + 1 - N with exactly three fields of the packet ahead. Packets of
 one and two fields gave the exceptions that section 4 lists.
 
-Sections 4 and 7.3 of the specification now state these rules. No RTL
+Sections 4 and 7.3 of the specification state these rules, except the rule
+for runs inside a packet: section 2 puts configuration beats inside an open
+data packet outside the format, so section 4 gives no cycle counts for them,
+and the figures above for such runs describe release 1.4's RTL only. No RTL
 changed. A simple cycle model of the admission rule, written to derive N,
 did not reproduce the measured values and was dropped, so N rests on the
 simulation alone. Writes to other lanes, and a lane short of output credits,
